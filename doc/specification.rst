@@ -1,0 +1,321 @@
+.. ===========================================================================
+.. specification.rst : pattern-noise segmenter specification
+.. ===========================================================================
+
+==========================================
+Pattern-Noise Segmenter (``pns_segmenter``)
+==========================================
+
+1 Overview
+==========
+
+The pattern-noise segmenter classifies every pixel of one 512-pixel sensor
+tap by the texture around it, tracks the die-to-die noise of each texture
+class, and flags pixels whose squared difference is large for their class.
+The image processor of the wafer inspector carries four identical copies,
+one per tap. The block is a flat hard macro in IHP SG13G2 with a 160 MHz
+core clock. It accepts one pixel and delivers one result per core cycle.
+
+The codebook depth ``CLASSES`` is the only sizing parameter. It sets the
+number of texture classes and does not change the throughput.
+
+.. table:: Main parameters
+
+   =========================  ==========  ==========================================
+   Parameter                  Value       Note
+   =========================  ==========  ==========================================
+   ``CLASSES``                24          accepted range 8 to 26
+   Pixels per line            512         one sensor tap
+   Core clock ``clk``         160 MHz     6.25 ns
+   Control clock ``axil_clk`` 80 MHz      12.5 ns, divided from ``clk`` outside
+   Throughput                 1 pixel     per core cycle, both ports held ready
+   Line SRAMs                 10          256 x 32, single port
+   =========================  ==========  ==========================================
+
+2 Data path function
+====================
+
+2.1 Stream and beats
+--------------------
+
+The input is an AXI4-Stream slave with one pixel per beat. The reference
+pixel ``p`` is a 10-bit unsigned value and the die-to-die difference ``d``
+an 11-bit two's-complement value. The block keeps its own column and row
+counters. TLAST marks the last pixel of a line and TUSER the first pixel of
+a swath; both are used to check and realign the counters (section 2.7).
+
+The stream is a sequence of *beats*, each of which occupies one position.
+A beat is either an *input beat* accepted on ``s_axis`` or an *internal
+beat* that the block injects itself while holding ``s_axis_tready`` low.
+Internal beats carry ``p = 0`` and ``d = 0`` and are otherwise ordinary
+pixels. Positions are counted from 0 at the first beat of a stream, which
+is the first TUSER beat accepted after reset or after a FLUSH. Every line
+has exactly 512 positions, so the position ``n`` of beat ``(L, c)`` in
+stream line ``L`` and column ``c`` is ``512 L + c``.
+
+Swaths divide the stream lines. Row ``r`` of a swath is the ``r``-th line
+of that swath, counted from 0. A swath ends where the next swath starts or
+where a FLUSH ends the stream; its length ``N`` is its number of lines.
+
+2.2 Result order and trigger
+----------------------------
+
+Each beat at position ``n >= 1539`` *triggers* the result of the pixel at
+position ``n - 1539``, which lies three lines and three columns earlier.
+Beats at positions below 1539 trigger nothing. Results leave in stream order
+through ``m_axis``, one result per position, so every output line holds 512
+results. Past-end beats of a FLUSH (section 2.8) trigger results but have no
+results of their own.
+
+The result of pixel ``(r, c)`` of a swath of length ``N`` leaves with:
+
+.. table:: Output flags
+
+   ===============  ==========================================
+   Signal           Asserted
+   ===============  ==========================================
+   ``m_axis_tlast`` ``c = 511``
+   ``m_axis_tuser`` ``r = 0`` and ``c = 0``
+   ===============  ==========================================
+
+2.3 Window and mirroring
+------------------------
+
+The window of pixel ``(r, c)`` holds the reference pixels of rows ``r - 4``
+to ``r + 3`` and columns ``c - 4`` to ``c + 3`` of its own swath. Indices
+outside the swath or the tap are mirrored half-sample symmetrically: an
+index ``i < 0`` becomes ``-1 - i`` and an index ``i >= M`` becomes
+``2M - 1 - i``, where ``M`` is 512 for columns and ``N`` for rows. The rule
+is applied again until the index lies in ``0`` to ``M - 1``; a second
+application is needed only for swaths of fewer than 4 lines (a swath of one
+line repeats that line in every window row).
+
+Examples for columns: -1 reads 0, -4 reads 3, 512 reads 511, 514 reads 509.
+
+Rows never reach outside the swath, so the lines of the previous and the
+next swath are never used. The last rows of a swath become known only when
+the next swath or a FLUSH starts; their results are triggered after that, so
+the mirroring at the swath's end is always known when it is needed.
+
+2.4 Transform
+-------------
+
+The transform is an exact integer 8 x 8 Walsh-Hadamard transform without
+normalization. Window row index ``i`` and column index ``j`` run from 0 to
+7 for offsets -4 to +3. The coefficient of vertical sequency ``u`` and
+horizontal sequency ``v`` is
+
+    X(u, v) = sum over i, j of W(u, i) W(v, j) p(r - 4 + i, c - 4 + j)
+
+with the sequency-ordered sign table below (``+`` is +1, ``-`` is -1).
+
+.. table:: Walsh functions W(u, i) in sequency order
+
+   =====  ===============
+   u      i = 0 ... 7
+   =====  ===============
+   0      ``+ + + + + + + +``
+   1      ``+ + + + - - - -``
+   2      ``+ + - - - - + +``
+   3      ``+ + - - + + - -``
+   4      ``+ - - + + - - +``
+   5      ``+ - - + - + + -``
+   6      ``+ - + - - + - +``
+   7      ``+ - + - + - + -``
+   =====  ===============
+
+Every coefficient fits 17 bits signed; ``|X(u, v)|`` is at most 65,472.
+
+2.5 Band energy and log code
+----------------------------
+
+The sequencies fall into the groups G0 = {0}, G1 = {1}, G2 = {2, 3} and
+G3 = {4, 5, 6, 7}. The 63 AC coefficients (all but ``X(0, 0)``) fall into
+the 12 bands below, and band ``b`` sums ``|X(u, v)|`` over its coefficients.
+
+.. table:: Bands by (u, v) group pair
+
+   ====  ============================  ============
+   Band  (u group, v group)            Coefficients
+   ====  ============================  ============
+   0     G0 G1                         1
+   1     G0 G2                         2
+   2     G0 G3                         4
+   3     G1 G0                         1
+   4     G2 G0                         2
+   5     G3 G0                         4
+   6     G1 G1                         1
+   7     G2 G2                         4
+   8     G3 G3                         16
+   9     G1 G2 and G2 G1               4
+   10    G1 G3 and G3 G1               8
+   11    G2 G3 and G3 G2               16
+   ====  ============================  ============
+
+A band sum ``s`` fits 20 bits. Its 6-bit log code is 0 for ``s = 0``. For
+``s > 0`` let ``p`` be the position of the leading one (bit index from 0).
+If ``p > 15`` the code is 63; otherwise it is ``4p + m`` with
+``m = floor(4 s / 2^p) mod 4``, the two bits below the leading one with
+zeros below bit 0. So ``s = 1`` gives 0, ``s = 3`` gives 6 and
+``s = 0xFFFF`` gives 63.
+
+2.6 Classifier
+--------------
+
+Class ``k`` (0 to ``CLASSES - 1``) has a codebook entry of 12 six-bit codes
+``e(k, b)``. The distance of a pixel with band codes ``q(b)`` to class
+``k`` is the sum over the 12 bands of ``|q(b) - e(k, b)|``, at most 756.
+The pixel's class is the one with the lowest distance; on a tie the lower
+class index wins.
+
+2.7 Noise tracker and defect flag
+---------------------------------
+
+Each class holds a 24-bit variance ``v`` with 4 fraction bits, a 20-bit
+integer ceiling, a shift ``k`` from 2 to 5 and an 8-bit factor with 4
+fraction bits. For a pixel of class ``k`` with difference ``d``:
+
+* the squared difference is ``sq = d * d`` (21 bits unsigned),
+* the clipped value is ``x = min(sq, ceiling)`` (20 bits),
+* the variance used is ``u`` = the class's variance before this pixel,
+* the variance becomes ``u + ((16 x - u) >> k)``, where ``>>`` is an
+  arithmetic shift, so the result is rounded toward minus infinity,
+* the pixel is flagged when ``256 x > factor * u`` (exact, 32-bit product).
+
+Pixels update the variances strictly in stream order, so consecutive
+pixels of one class see each other's updates. The update equals
+``(u * 2^k - u + 16 x) >> k`` exactly and always lies between ``u`` and
+``16 x``, so it fits 24 bits.
+
+2.8 Result word
+---------------
+
+.. table:: m_axis_tdata
+
+   ======  ========================================================
+   Bits    Field
+   ======  ========================================================
+   4:0     class
+   5       defect flag
+   26:6    squared difference ``sq``
+   46:27   integer part of the variance used, ``u >> 4``
+   47      0
+   ======  ========================================================
+
+2.9 Realignment on TLAST and TUSER
+----------------------------------
+
+The counters follow the stream as below. Every case that sets a status bit
+(section 5) leaves the counters aligned with the upstream again.
+
+.. table:: Stream events
+
+   ==================================  ====================================================================
+   Event                               Action
+   ==================================  ====================================================================
+   after reset or FLUSH                input beats are accepted and dropped until a TUSER beat; BEATS_DROPPED if any was dropped
+   TUSER beat                          the beat starts a new swath at row 0, column 0 (the first one after reset or FLUSH starts a stream)
+   TUSER beat at column ``c > 0``      TUSER_MISPLACED; internal beats fill columns ``c`` to 511 first, with the TUSER beat held, which then starts the new swath
+   TLAST at column ``c < 511``         EARLY_TLAST; the beat is column ``c`` and internal beats fill columns ``c + 1`` to 511
+   no TLAST at column 511              MISSING_TLAST; the next beat is column 0 of the next line
+   swath ends with ``N < 4``           SHORT_SWATH; the swath is mirrored as in section 2.3
+   ==================================  ====================================================================
+
+A TUSER beat that also carries TLAST is handled as TUSER first and then as
+TLAST at column 0.
+
+2.10 FLUSH
+----------
+
+A FLUSH (control register, section 5) ends the stream. The block holds
+``s_axis_tready`` low, completes a partial line with internal beats as an
+early TLAST does (without a status bit), and then injects 1,539 *past-end*
+beats, which end the last swath and trigger the results of its last three
+lines and three columns. It then waits until every result has left
+``m_axis``, and drops input beats until the next TUSER beat. A FLUSH with no
+open stream only clears the flush state. FLUSH_BUSY reads 1 from the
+request until the wait ends. A FLUSH while FLUSH_BUSY is 1 is ignored.
+
+3 Timing of the data path
+=========================
+
+3.1 Latency and throughput
+--------------------------
+
+The result triggered by a beat is presented on ``m_axis`` a fixed ``P``
+core cycles after the cycle in which that beat was accepted or injected,
+when the output FIFO is empty. The FIFO and the credit counter that limits
+``s_axis_tready`` are ``D`` entries deep. Only beats that trigger a result
+take a credit, and a credit returns when its result is accepted at
+``m_axis``. A credit therefore stays out for at least ``P + 1`` cycles, and
+``D >= P + 2`` keeps one result per cycle flowing with both ports ready.
+
+.. table:: Latency and depth
+
+   =====================  =======
+   Figure                 Value
+   =====================  =======
+   ``P`` (cycles)         set by the RTL, at most 30
+   ``D`` (entries)        32
+   =====================  =======
+
+3.2 Line buffers
+----------------
+
+Seven single-port 256 x 32 SRAMs hold the last seven reference lines and
+three hold the last three difference lines. Each word holds two pixels in
+16-bit halves, the even column in bits 15:0 (reference pixels in bits 9:0
+of each half, differences in bits 10:0). Every SRAM is read when an even
+column is accepted or injected, fetching the next pair, and written when an
+odd column is accepted or injected, so no SRAM is read in two consecutive
+cycles. Read data is captured exactly two cycles after the read, and the
+read enable is low on every write. The difference of pixel ``(r, c)`` is
+used three lines and three columns after it is written, so three pairs are
+queued after they are read.
+
+4 Clocks, resets and modes
+==========================
+
+.. table:: Clocks and resets
+
+   ==============  =========  ==============================================================
+   Port            Kind       Description
+   ==============  =========  ==============================================================
+   ``clk``         clock      core clock, 6.25 ns
+   ``axil_clk``    clock      AXI4-Lite clock, 12.5 ns, rising edges aligned with ``clk``
+   ``rst_n``       reset      core domain, active low, asserted asynchronously
+   ``axil_rst_n``  reset      AXI4-Lite domain, active low, asserted asynchronously
+   ==============  =========  ==============================================================
+
+Each reset is released through a two-flop synchronizer on its own clock.
+Flops whose outputs the other domain samples are cleared synchronously, by
+a copy of their own domain's reset whose assertion also passes through two
+flops of that clock, so they change only on their own clock's edges.
+
+A core reset (``rst_n``) clears the whole data path, the configuration,
+the variances and the status to their reset values. While the core is in
+reset ``s_axis_tready`` and ``m_axis_tvalid`` are low and the AXI4-Lite
+slave accepts no address or data. An AXI4-Lite reset (``axil_rst_n``)
+returns the slave to idle; the core keeps running and keeps its
+configuration. The outcomes of accesses caught by either reset are given in
+the interface description.
+
+.. table:: Minimum reset lengths
+
+   ===============  ==========  ======================================================================
+   Reset            Minimum     Derivation
+   ===============  ==========  ======================================================================
+   ``rst_n``        50 ns       four ``axil_clk`` periods: two edges to assert the slave's synchronous view, two more margin for the core's own chain (two ``clk`` periods) and for a request caught mid-way
+   ``axil_rst_n``   50 ns       four ``axil_clk`` periods: two edges to assert the synchronous clear of the crossing flops, two to hold them cleared while the core samples them
+   ===============  ==========  ======================================================================
+
+The modes are ``func`` and ``shift``. In ``shift`` the inputs ``scan_en``
+and ``test_mode`` are 1 and both clocks run at 25 MHz from the tester. In
+``test_mode`` the reset ports drive the internal resets directly.
+
+5 Control
+=========
+
+The AXI4-Lite slave and the register map are described in the interface
+description. Configuration and variances are held on ``clk`` next to the
+units that use them.
