@@ -14,45 +14,45 @@ count from the mean clock arrival at the registers.
 
 .. table:: Ports
 
-   ========================  ===  =====  ==========  ============================================
-   Port                      Dir  Width  Clock       Description
-   ========================  ===  =====  ==========  ============================================
-   ``clk``                   in   1                  core clock
-   ``rst_n``                 in   1                  core reset, active low
-   ``axil_clk``              in   1                  AXI4-Lite clock
-   ``axil_rst_n``            in   1                  AXI4-Lite reset, active low
-   ``s_axis_tdata``          in   24     ``clk``     9:0 reference pixel, 20:10 difference, 23:21 ignored
-   ``s_axis_tvalid``         in   1      ``clk``
-   ``s_axis_tready``         out  1      ``clk``
-   ``s_axis_tlast``          in   1      ``clk``     last pixel of a line
-   ``s_axis_tuser``          in   1      ``clk``     first pixel of a swath
-   ``m_axis_tdata``          out  48     ``clk``     result word
-   ``m_axis_tvalid``         out  1      ``clk``
-   ``m_axis_tready``         in   1      ``clk``
-   ``m_axis_tlast``          out  1      ``clk``     result of column 511
-   ``m_axis_tuser``          out  1      ``clk``     result of row 0, column 0 of a swath
-   ``s_axil_awaddr``         in   12     ``axil_clk``
-   ``s_axil_awvalid``        in   1      ``axil_clk``
-   ``s_axil_awready``        out  1      ``axil_clk``
-   ``s_axil_wdata``          in   32     ``axil_clk``
-   ``s_axil_wstrb``          in   4      ``axil_clk`` ignored: every write writes the whole register
-   ``s_axil_wvalid``         in   1      ``axil_clk``
-   ``s_axil_wready``         out  1      ``axil_clk``
-   ``s_axil_bresp``          out  2      ``axil_clk``
-   ``s_axil_bvalid``         out  1      ``axil_clk``
-   ``s_axil_bready``         in   1      ``axil_clk``
-   ``s_axil_araddr``         in   12     ``axil_clk``
-   ``s_axil_arvalid``        in   1      ``axil_clk``
-   ``s_axil_arready``        out  1      ``axil_clk``
-   ``s_axil_rdata``          out  32     ``axil_clk``
-   ``s_axil_rresp``          out  2      ``axil_clk``
-   ``s_axil_rvalid``         out  1      ``axil_clk``
-   ``s_axil_rready``         in   1      ``axil_clk``
-   ``scan_en``               in   1      both        scan shift enable, 0 in function
-   ``test_mode``             in   1      both        test mode, 0 in function
-   ``scan_in``               in   16     both        chain inputs, chain 15 on ``axil_clk``
-   ``scan_out``              out  16     both        chain outputs
-   ========================  ===  =====  ==========  ============================================
+   ==================  ===  =====  ============  ====================================================
+   Port                Dir  Width  Clock         Description
+   ==================  ===  =====  ============  ====================================================
+   ``clk``             in   1      \-            core clock
+   ``rst_n``           in   1      ``clk``       core reset, active low, asserted asynchronously
+   ``axil_clk``        in   1      \-            AXI4-Lite clock
+   ``axil_rst_n``      in   1      ``axil_clk``  AXI4-Lite reset, active low, asserted asynchronously
+   ``s_axis_tdata``    in   24     ``clk``       9:0 reference pixel, 20:10 difference, 23:21 ignored
+   ``s_axis_tvalid``   in   1      ``clk``
+   ``s_axis_tready``   out  1      ``clk``
+   ``s_axis_tlast``    in   1      ``clk``       last pixel of a line
+   ``s_axis_tuser``    in   1      ``clk``       first pixel of a swath
+   ``m_axis_tdata``    out  48     ``clk``       result word
+   ``m_axis_tvalid``   out  1      ``clk``
+   ``m_axis_tready``   in   1      ``clk``
+   ``m_axis_tlast``    out  1      ``clk``       result of column 511
+   ``m_axis_tuser``    out  1      ``clk``       result of row 0, column 0 of a swath
+   ``s_axil_awaddr``   in   12     ``axil_clk``
+   ``s_axil_awvalid``  in   1      ``axil_clk``
+   ``s_axil_awready``  out  1      ``axil_clk``
+   ``s_axil_wdata``    in   32     ``axil_clk``
+   ``s_axil_wstrb``    in   4      ``axil_clk``  ignored: every write writes the whole register
+   ``s_axil_wvalid``   in   1      ``axil_clk``
+   ``s_axil_wready``   out  1      ``axil_clk``
+   ``s_axil_bresp``    out  2      ``axil_clk``
+   ``s_axil_bvalid``   out  1      ``axil_clk``
+   ``s_axil_bready``   in   1      ``axil_clk``
+   ``s_axil_araddr``   in   12     ``axil_clk``
+   ``s_axil_arvalid``  in   1      ``axil_clk``
+   ``s_axil_arready``  out  1      ``axil_clk``
+   ``s_axil_rdata``    out  32     ``axil_clk``
+   ``s_axil_rresp``    out  2      ``axil_clk``
+   ``s_axil_rvalid``   out  1      ``axil_clk``
+   ``s_axil_rready``   in   1      ``axil_clk``
+   ``scan_en``         in   1      both          scan shift enable, 0 in function
+   ``test_mode``       in   1      both          test mode, 0 in function
+   ``scan_in``         in   16     both          chain inputs, chain 15 on ``axil_clk``
+   ``scan_out``        out  16     both          chain outputs
+   ==================  ===  =====  ============  ====================================================
 
 2 Register map
 ==============
@@ -64,41 +64,41 @@ it (section 4).
 
 .. table:: Registers
 
-   ===============  ===============  ======  =========================================================
-   Address          Name             Access  Contents
-   ===============  ===============  ======  =========================================================
-   0x000            ID               RO      0x504E5301
-   0x004            PARAMS           RO      4:0 ``CLASSES``
-   0x008            CONTROL          WO      0 FLUSH, 1 CLEAR_ALL; writing 1 starts the action, reads 0
-   0x00C            STATUS           RW1C    sticky bits below; bit 8 FLUSH_BUSY is read-only
-   0x100 + 16k+4w   CODEBOOK[k][w]   RW      codes of bands 4w to 4w+3 of class k (w = 0 to 2), band 4w+j in bits 8j+5:8j
-   0x400 + 4k       CLASS_SET[k]     RW      19:0 ceiling, 27:20 factor, 29:28 shift code (k = code + 2)
-   0x800 + 4k       VARIANCE[k]      RW      23:0 variance of class k; any write clears it
-   ===============  ===============  ======  =========================================================
+   ==============  ==============  ======  ============================================================================
+   Address         Name            Access  Contents
+   ==============  ==============  ======  ============================================================================
+   0x000           ID              RO      0x504E5301
+   0x004           PARAMS          RO      4:0 ``CLASSES``
+   0x008           CONTROL         WO      0 FLUSH, 1 CLEAR_ALL; writing 1 starts the action, reads 0
+   0x00C           STATUS          RW1C    sticky bits below; bit 8 FLUSH_BUSY is read-only
+   0x100 + 16k+4w  CODEBOOK[k][w]  RW      codes of bands 4w to 4w+3 of class k (w = 0 to 2), band 4w+j in bits 8j+5:8j
+   0x400 + 4k      CLASS_SET[k]    RW      19:0 ceiling, 27:20 factor, 29:28 shift code (k = code + 2)
+   0x800 + 4k      VARIANCE[k]     RW      23:0 variance of class k; any write clears it
+   ==============  ==============  ======  ============================================================================
 
 .. table:: STATUS bits
 
-   ===  ===================  =========================================================
-   Bit  Name                 Set when
-   ===  ===================  =========================================================
-   0    EARLY_TLAST          TLAST arrives before column 511
-   1    MISSING_TLAST        column 511 arrives without TLAST
-   2    TUSER_MISPLACED      TUSER arrives at a column other than 0
-   3    BEATS_DROPPED        input beats were dropped while waiting for TUSER
-   4    SHORT_SWATH          a swath ended with fewer than 4 lines
-   8    FLUSH_BUSY           a FLUSH is in progress (read-only)
-   ===  ===================  =========================================================
+   ===  ===============  ================================================
+   Bit  Name             Set when
+   ===  ===============  ================================================
+   0    EARLY_TLAST      TLAST arrives before column 511
+   1    MISSING_TLAST    column 511 arrives without TLAST
+   2    TUSER_MISPLACED  TUSER arrives at a column other than 0
+   3    BEATS_DROPPED    input beats were dropped while waiting for TUSER
+   4    SHORT_SWATH      a swath ended with fewer than 4 lines
+   8    FLUSH_BUSY       a FLUSH is in progress (read-only)
+   ===  ===============  ================================================
 
 .. table:: Reset values
 
-   ================  =============
-   Register          Reset value
-   ================  =============
-   CODEBOOK          0
-   CLASS_SET         ceiling 0xFFFFF, factor 0x50, shift code 2
-   VARIANCE          0
-   STATUS            0
-   ================  =============
+   =========  ==========================================
+   Register   Reset value
+   =========  ==========================================
+   CODEBOOK   0
+   CLASS_SET  ceiling 0xFFFFF, factor 0x50, shift code 2
+   VARIANCE   0
+   STATUS     0
+   =========  ==========================================
 
 3 Accesses and requests that meet
 =================================
@@ -110,9 +110,9 @@ after the core has carried it out.
 
 .. table:: Outcomes where requests meet
 
-   ======================================================  ===========================================================================
+   ======================================================  ======================================================================================================================================================================
    Case                                                    Outcome
-   ======================================================  ===========================================================================
+   ======================================================  ======================================================================================================================================================================
    configuration write with pixels in flight               takes effect in one core cycle before BVALID; every beat accepted after BVALID sees the new value, results of beats in flight see old or new (free)
    codebook entry written word by word with pixels moving  pixels between the words see a mixed entry; each word is atomic
    variance read against a same-class update               returns the variance after every update of an earlier core cycle; which in-flight pixel is included is free
@@ -120,18 +120,18 @@ after the core has carried it out.
    CLEAR_ALL                                               as a clear of every class in one core cycle
    FLUSH against input                                     ``s_axis_tready`` is low from the request until the flush ends; the stream then restarts at the next TUSER
    STATUS clear against a new event in the same cycle      the bit stays set
-   ======================================================  ===========================================================================
+   ======================================================  ======================================================================================================================================================================
 
 4 Accesses caught by a reset
 ============================
 
 .. table:: Reset outcomes
 
-   ================================================  ==================================================================================
-   Case                                              Outcome
-   ================================================  ==================================================================================
-   core reset during an access                       the access is answered SLVERR (read data 0); its effect, if any, is erased by the reset
-   access offered while the core is in reset         not accepted until the core's reset has been released for two ``axil_clk`` edges
-   AXI4-Lite reset during an access                  a write is done whole or not at all; no response is given
-   access in the first cycle after a reset ends      accepted and carried out normally once the ready signals rise
-   ================================================  ==================================================================================
+   ============================================  =======================================================================================
+   Case                                          Outcome
+   ============================================  =======================================================================================
+   core reset during an access                   the access is answered SLVERR (read data 0); its effect, if any, is erased by the reset
+   access offered while the core is in reset     not accepted until the core's reset has been released for two ``axil_clk`` edges
+   AXI4-Lite reset during an access              a write is done whole or not at all; no response is given
+   access in the first cycle after a reset ends  accepted and carried out normally once the ready signals rise
+   ============================================  =======================================================================================

@@ -2,9 +2,9 @@
 .. specification.rst : pattern-noise segmenter specification
 .. ===========================================================================
 
-==========================================
+=============================================
 Pattern-Noise Segmenter (``pns_segmenter``)
-==========================================
+=============================================
 
 1 Overview
 ==========
@@ -21,16 +21,16 @@ number of texture classes and does not change the throughput.
 
 .. table:: Main parameters
 
-   =========================  ==========  ==========================================
-   Parameter                  Value       Note
-   =========================  ==========  ==========================================
-   ``CLASSES``                24          accepted range 8 to 26
-   Pixels per line            512         one sensor tap
-   Core clock ``clk``         160 MHz     6.25 ns
-   Control clock ``axil_clk`` 80 MHz      12.5 ns, divided from ``clk`` outside
-   Throughput                 1 pixel     per core cycle, both ports held ready
-   Line SRAMs                 10          256 x 32, single port
-   =========================  ==========  ==========================================
+   ==========================  =======  =====================================
+   Parameter                   Value    Note
+   ==========================  =======  =====================================
+   ``CLASSES``                 24       accepted range 8 to 26
+   Pixels per line             512      one sensor tap
+   Core clock ``clk``          160 MHz  6.25 ns
+   Control clock ``axil_clk``  80 MHz   12.5 ns, divided from ``clk`` outside
+   Throughput                  1 pixel  per core cycle, both ports held ready
+   Line SRAMs                  10       256 x 32, single port
+   ==========================  =======  =====================================
 
 2 Data path function
 ====================
@@ -71,12 +71,12 @@ The result of pixel ``(r, c)`` of a swath of length ``N`` leaves with:
 
 .. table:: Output flags
 
-   ===============  ==========================================
-   Signal           Asserted
-   ===============  ==========================================
-   ``m_axis_tlast`` ``c = 511``
-   ``m_axis_tuser`` ``r = 0`` and ``c = 0``
-   ===============  ==========================================
+   ================  =======================
+   Signal            Asserted
+   ================  =======================
+   ``m_axis_tlast``  ``c = 511``
+   ``m_axis_tuser``  ``r = 0`` and ``c = 0``
+   ================  =======================
 
 2.3 Window and mirroring
 ------------------------
@@ -111,18 +111,18 @@ with the sequency-ordered sign table below (``+`` is +1, ``-`` is -1).
 
 .. table:: Walsh functions W(u, i) in sequency order
 
-   =====  ===============
-   u      i = 0 ... 7
-   =====  ===============
-   0      ``+ + + + + + + +``
-   1      ``+ + + + - - - -``
-   2      ``+ + - - - - + +``
-   3      ``+ + - - + + - -``
-   4      ``+ - - + + - - +``
-   5      ``+ - - + - + + -``
-   6      ``+ - + - - + - +``
-   7      ``+ - + - + - + -``
-   =====  ===============
+   =  ===================
+   u  i = 0 ... 7
+   =  ===================
+   0  ``+ + + + + + + +``
+   1  ``+ + + + - - - -``
+   2  ``+ + - - - - + +``
+   3  ``+ + - - + + - -``
+   4  ``+ - - + + - - +``
+   5  ``+ - - + - + + -``
+   6  ``+ - + - - + - +``
+   7  ``+ - + - + - + -``
+   =  ===================
 
 Every coefficient fits 17 bits signed; ``|X(u, v)|`` is at most 65,472.
 
@@ -135,22 +135,22 @@ the 12 bands below, and band ``b`` sums ``|X(u, v)|`` over its coefficients.
 
 .. table:: Bands by (u, v) group pair
 
-   ====  ============================  ============
-   Band  (u group, v group)            Coefficients
-   ====  ============================  ============
-   0     G0 G1                         1
-   1     G0 G2                         2
-   2     G0 G3                         4
-   3     G1 G0                         1
-   4     G2 G0                         2
-   5     G3 G0                         4
-   6     G1 G1                         1
-   7     G2 G2                         4
-   8     G3 G3                         16
-   9     G1 G2 and G2 G1               4
-   10    G1 G3 and G3 G1               8
-   11    G2 G3 and G3 G2               16
-   ====  ============================  ============
+   ====  ==================  ============
+   Band  (u group, v group)  Coefficients
+   ====  ==================  ============
+   0     G0 G1               1
+   1     G0 G2               2
+   2     G0 G3               4
+   3     G1 G0               1
+   4     G2 G0               2
+   5     G3 G0               4
+   6     G1 G1               1
+   7     G2 G2               4
+   8     G3 G3               16
+   9     G1 G2 and G2 G1     4
+   10    G1 G3 and G3 G1     8
+   11    G2 G3 and G3 G2     16
+   ====  ==================  ============
 
 A band sum ``s`` fits 20 bits. Its 6-bit log code is 0 for ``s = 0``. For
 ``s > 0`` let ``p`` be the position of the leading one (bit index from 0).
@@ -192,15 +192,15 @@ pixels of one class see each other's updates. The update equals
 
 .. table:: m_axis_tdata
 
-   ======  ========================================================
-   Bits    Field
-   ======  ========================================================
-   4:0     class
-   5       defect flag
-   26:6    squared difference ``sq``
-   46:27   integer part of the variance used, ``u >> 4``
-   47      0
-   ======  ========================================================
+   =====  =============================================
+   Bits   Field
+   =====  =============================================
+   4:0    class
+   5      defect flag
+   26:6   squared difference ``sq``
+   46:27  integer part of the variance used, ``u >> 4``
+   47     0
+   =====  =============================================
 
 2.9 Realignment on TLAST and TUSER
 ----------------------------------
@@ -210,16 +210,16 @@ The counters follow the stream as below. Every case that sets a status bit
 
 .. table:: Stream events
 
-   ==================================  ====================================================================
-   Event                               Action
-   ==================================  ====================================================================
-   after reset or FLUSH                input beats are accepted and dropped until a TUSER beat; BEATS_DROPPED if any was dropped
-   TUSER beat                          the beat starts a new swath at row 0, column 0 (the first one after reset or FLUSH starts a stream)
-   TUSER beat at column ``c > 0``      TUSER_MISPLACED; internal beats fill columns ``c`` to 511 first, with the TUSER beat held, which then starts the new swath
-   TLAST at column ``c < 511``         EARLY_TLAST; the beat is column ``c`` and internal beats fill columns ``c + 1`` to 511
-   no TLAST at column 511              MISSING_TLAST; the next beat is column 0 of the next line
-   swath ends with ``N < 4``           SHORT_SWATH; the swath is mirrored as in section 2.3
-   ==================================  ====================================================================
+   ==============================  ==========================================================================================================================
+   Event                           Action
+   ==============================  ==========================================================================================================================
+   after reset or FLUSH            input beats are accepted and dropped until a TUSER beat; BEATS_DROPPED if any was dropped
+   TUSER beat                      the beat starts a new swath at row 0, column 0 (the first one after reset or FLUSH starts a stream)
+   TUSER beat at column ``c > 0``  TUSER_MISPLACED; internal beats fill columns ``c`` to 511 first, with the TUSER beat held, which then starts the new swath
+   TLAST at column ``c < 511``     EARLY_TLAST; the beat is column ``c`` and internal beats fill columns ``c + 1`` to 511
+   no TLAST at column 511          MISSING_TLAST; the next beat is column 0 of the next line
+   swath ends with ``N < 4``       SHORT_SWATH; the swath is mirrored as in section 2.3
+   ==============================  ==========================================================================================================================
 
 A TUSER beat that also carries TLAST is handled as TUSER first and then as
 TLAST at column 0.
@@ -252,12 +252,12 @@ take a credit, and a credit returns when its result is accepted at
 
 .. table:: Latency and depth
 
-   =====================  =======
-   Figure                 Value
-   =====================  =======
-   ``P`` (cycles)         set by the RTL, at most 30
-   ``D`` (entries)        32
-   =====================  =======
+   ===============  ==========================
+   Figure           Value
+   ===============  ==========================
+   ``P`` (cycles)   set by the RTL, at most 30
+   ``D`` (entries)  32
+   ===============  ==========================
 
 3.2 Line buffers
 ----------------
@@ -278,14 +278,14 @@ queued after they are read.
 
 .. table:: Clocks and resets
 
-   ==============  =========  ==============================================================
-   Port            Kind       Description
-   ==============  =========  ==============================================================
-   ``clk``         clock      core clock, 6.25 ns
-   ``axil_clk``    clock      AXI4-Lite clock, 12.5 ns, rising edges aligned with ``clk``
-   ``rst_n``       reset      core domain, active low, asserted asynchronously
-   ``axil_rst_n``  reset      AXI4-Lite domain, active low, asserted asynchronously
-   ==============  =========  ==============================================================
+   ==============  =====  ===========================================================
+   Port            Kind   Description
+   ==============  =====  ===========================================================
+   ``clk``         clock  core clock, 6.25 ns
+   ``axil_clk``    clock  AXI4-Lite clock, 12.5 ns, rising edges aligned with ``clk``
+   ``rst_n``       reset  core domain, active low, asserted asynchronously
+   ``axil_rst_n``  reset  AXI4-Lite domain, active low, asserted asynchronously
+   ==============  =====  ===========================================================
 
 Each reset is released through a two-flop synchronizer on its own clock.
 Flops whose outputs the other domain samples are cleared synchronously, by
@@ -302,12 +302,12 @@ the interface description.
 
 .. table:: Minimum reset lengths
 
-   ===============  ==========  ======================================================================
-   Reset            Minimum     Derivation
-   ===============  ==========  ======================================================================
-   ``rst_n``        50 ns       four ``axil_clk`` periods: two edges to assert the slave's synchronous view, two more margin for the core's own chain (two ``clk`` periods) and for a request caught mid-way
-   ``axil_rst_n``   50 ns       four ``axil_clk`` periods: two edges to assert the synchronous clear of the crossing flops, two to hold them cleared while the core samples them
-   ===============  ==========  ======================================================================
+   ==============  =======  ============================================================================================================================================================================
+   Reset           Minimum  Derivation
+   ==============  =======  ============================================================================================================================================================================
+   ``rst_n``       50 ns    four ``axil_clk`` periods: two edges to assert the slave's synchronous view, two more margin for the core's own chain (two ``clk`` periods) and for a request caught mid-way
+   ``axil_rst_n``  50 ns    four ``axil_clk`` periods: two edges to assert the synchronous clear of the crossing flops, two to hold them cleared while the core samples them
+   ==============  =======  ============================================================================================================================================================================
 
 The modes are ``func`` and ``shift``. In ``shift`` the inputs ``scan_en``
 and ``test_mode`` are 1 and both clocks run at 25 MHz from the tester. In
