@@ -94,6 +94,7 @@ COLUMN_TAPS = np.array(
     [[mirror(column - 4 + j, LINE_PIXELS) for j in range(8)] for column in range(LINE_PIXELS)])
 
 
+# Row taps are a column vector, so they broadcast against the column taps
 @functools.lru_cache(maxsize=None)
 def row_taps(row, count):
     return np.array([[mirror(row - 4 + i, count)] for i in range(8)])
