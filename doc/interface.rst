@@ -71,9 +71,9 @@ it (section 4).
    0x004           PARAMS          RO      4:0 ``CLASSES``
    0x008           CONTROL         WO      0 FLUSH, 1 CLEAR_ALL; writing 1 starts the action, reads 0
    0x00C           STATUS          RW1C    sticky bits below; bit 8 FLUSH_BUSY is read-only
-   0x100 + 16k+4w  CODEBOOK[k][w]  RW      codes of bands 4w to 4w+3 of class k (w = 0 to 2), band 4w+j in bits 8j+5:8j
-   0x400 + 4k      CLASS_SET[k]    RW      19:0 ceiling, 27:20 factor, 29:28 shift code (k = code + 2)
-   0x800 + 4k      VARIANCE[k]     RW      23:0 variance of class k; any write clears it
+   0x100 + 16j+4w  CODEBOOK[j][w]  RW      codes of bands 4w to 4w+3 of class j (w = 0 to 2), band 4w+i in bits 8i+5:8i
+   0x400 + 4j      CLASS_SET[j]    RW      19:0 ceiling, 27:20 factor, 29:28 shift code (k = code + 2)
+   0x800 + 4j      VARIANCE[j]     RW      23:0 variance of class j; any write clears it
    ==============  ==============  ======  ============================================================================
 
 .. table:: STATUS bits

@@ -42,7 +42,7 @@ The input is an AXI4-Stream slave with one pixel per beat. The reference
 pixel ``p`` is a 10-bit unsigned value and the die-to-die difference ``d``
 an 11-bit two's-complement value. The block keeps its own column and row
 counters. TLAST marks the last pixel of a line and TUSER the first pixel of
-a swath; both are used to check and realign the counters (section 2.7).
+a swath; both are used to check and realign the counters (section 2.9).
 
 The stream is a sequence of *beats*, each of which occupies one position.
 A beat is either an *input beat* accepted on ``s_axis`` or an *internal
@@ -64,7 +64,7 @@ Each beat at position ``n >= 1539`` *triggers* the result of the pixel at
 position ``n - 1539``, which lies three lines and three columns earlier.
 Beats at positions below 1539 trigger nothing. Results leave in stream order
 through ``m_axis``, one result per position, so every output line holds 512
-results. Past-end beats of a FLUSH (section 2.8) trigger results but have no
+results. Past-end beats of a FLUSH (section 2.10) trigger results but have no
 results of their own.
 
 The result of pixel ``(r, c)`` of a swath of length ``N`` leaves with:
@@ -162,9 +162,9 @@ zeros below bit 0. So ``s = 1`` gives 0, ``s = 3`` gives 6 and
 2.6 Classifier
 --------------
 
-Class ``k`` (0 to ``CLASSES - 1``) has a codebook entry of 12 six-bit codes
-``e(k, b)``. The distance of a pixel with band codes ``q(b)`` to class
-``k`` is the sum over the 12 bands of ``|q(b) - e(k, b)|``, at most 756.
+Class ``j`` (0 to ``CLASSES - 1``) has a codebook entry of 12 six-bit codes
+``e(j, b)``. The distance of a pixel with band codes ``q(b)`` to class
+``j`` is the sum over the 12 bands of ``|q(b) - e(j, b)|``, at most 756.
 The pixel's class is the one with the lowest distance; on a tie the lower
 class index wins.
 
@@ -173,7 +173,7 @@ class index wins.
 
 Each class holds a 24-bit variance ``v`` with 4 fraction bits, a 20-bit
 integer ceiling, a shift ``k`` from 2 to 5 and an 8-bit factor with 4
-fraction bits. For a pixel of class ``k`` with difference ``d``:
+fraction bits. For a pixel of class ``j`` with difference ``d``:
 
 * the squared difference is ``sq = d * d`` (21 bits unsigned),
 * the clipped value is ``x = min(sq, ceiling)`` (20 bits),
@@ -206,7 +206,7 @@ pixels of one class see each other's updates. The update equals
 ----------------------------------
 
 The counters follow the stream as below. Every case that sets a status bit
-(section 5) leaves the counters aligned with the upstream again.
+(interface description, section 2) leaves the counters aligned with the upstream again.
 
 .. table:: Stream events
 
@@ -227,13 +227,16 @@ TLAST at column 0.
 2.10 FLUSH
 ----------
 
-A FLUSH (control register, section 5) ends the stream. The block holds
+A FLUSH (CONTROL register, interface description section 2) ends the stream. The block holds
 ``s_axis_tready`` low, completes a partial line with internal beats as an
 early TLAST does (without a status bit), and then injects 1,539 *past-end*
 beats, which end the last swath and trigger the results of its last three
 lines and three columns. It then waits until every result has left
 ``m_axis``, and drops input beats until the next TUSER beat. A FLUSH with no
-open stream only clears the flush state. FLUSH_BUSY reads 1 from the
+open stream only clears the flush state. A swath ended by FLUSH is checked
+for SHORT_SWATH as well, and the line that FLUSH completes counts as one of
+its lines. A write of CONTROL with both bits set clears every variance
+first, so the results of the flush start from 0. FLUSH_BUSY reads 1 from the
 request until the wait ends. A FLUSH while FLUSH_BUSY is 1 is ignored.
 
 3 Timing of the data path
@@ -293,7 +296,9 @@ a copy of their own domain's reset whose assertion also passes through two
 flops of that clock, so they change only on their own clock's edges.
 
 A core reset (``rst_n``) clears the whole data path, the configuration,
-the variances and the status to their reset values. While the core is in
+the variances and the status to their reset values. It discards every
+result not yet accepted at ``m_axis`` and every pixel whose result has not
+been triggered. While the core is in
 reset ``s_axis_tready`` and ``m_axis_tvalid`` are low and the AXI4-Lite
 slave accepts no address or data. An AXI4-Lite reset (``axil_rst_n``)
 returns the slave to idle; the core keeps running and keeps its
