@@ -105,7 +105,7 @@ set_output_delay {*}$control_edge -min 0.0    $control_scan_out
 
 # Read data is captured exactly two cycles after the read, because the SRAM
 # clock-to-output time is 5.1 to 5.3 ns at the slow corner. The assertions
-# a_read_spacing and a_capture_load of sram_line hold the RTL to this.
+# a_read_spacing and a_capture_window of sram_line hold the RTL to this.
 set line_srams   [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x32_c2_bm_bist"]
 set read_data    [get_pins -of_objects $line_srams -filter "direction == output"]
 set read_capture [get_cells -hierarchical *u_line.read_data* -filter "full_name =~ u_line_buffers/*"]
