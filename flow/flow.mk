@@ -1,0 +1,89 @@
+# ===========================================================================
+# flow.mk : synthesis and layout stages with content stamps
+# ===========================================================================
+
+export THREADS
+
+RTL_FILES     = $(sort $(wildcard rtl/*.sv))
+SDC_FUNC      = constraints/$(DESIGN).func.sdc
+SDC_SHIFT     = constraints/$(DESIGN).shift.sdc
+UNITS         = pixel_input line_buffers column_transform window row_transform band_energy \
+                classifier noise_tracker defect_flag pixel_output axil_slave control_regs
+
+SYNTH_DIR     = $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).synth.v
+PNR_DIR       = $(BUILD)/pnr
+SETTINGS      = flow/settings.tcl
+
+.PHONY: synth floorplan scan-replace power-grid place check-floorplan check-floorplan-cases FORCE
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+# A stamp holds the sha256 of a stage's inputs and is rewritten only when
+# they change, so a stage reruns on new content and never on a new date.
+# Settings count by section: the design and kit, and the stage's own.
+settings_section = awk '/^\# -+$$/ {rule = 1; next} rule && /^\# / {title = substr($$0, 3)} {rule = 0} \
+                   title == "Design and kit" || title == "$(1)"' $(SETTINGS)
+
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(foreach part,$(2),$(call settings_section,$(part)) | sha256sum;) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/synth.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl)
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+
+floorplan:    $(PNR_DIR)/1_floorplan.odb
+scan-replace: $(PNR_DIR)/2_scan_replace.odb
+power-grid:   $(PNR_DIR)/3_power_grid.odb
+place:        $(PNR_DIR)/4_place.odb
+
+$(PNR_DIR)/1_floorplan.sha: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(SDC_FUNC) flow/floorplan.tcl,Floorplan Scan)
+
+$(PNR_DIR)/2_scan_replace.sha: $(PNR_DIR)/1_floorplan.odb FORCE
+	$(call stamp,$(PNR_DIR)/1_floorplan.def flow/scan_replace.tcl,Scan)
+
+$(PNR_DIR)/3_power_grid.sha: $(PNR_DIR)/2_scan_replace.odb FORCE
+	$(call stamp,$(PNR_DIR)/2_scan_replace.def flow/power_grid.tcl,Power grid)
+
+$(PNR_DIR)/4_place.sha: $(PNR_DIR)/3_power_grid.odb FORCE
+	$(call stamp,$(PNR_DIR)/3_power_grid.def $(SDC_FUNC) flow/place.tcl flow/scan_stitch.tcl,Placement Scan)
+
+# Stage N_name runs flow/name.tcl.
+$(PNR_DIR)/%.odb: $(PNR_DIR)/%.sha
+	$(PNR) flow/$(patsubst $(firstword $(subst _, ,$*))_%,%,$*).tcl > $(PNR_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/$*.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Floorplan check
+# ---------------------------------------------------------------------------
+
+check-floorplan: $(PNR_DIR)/4_place.odb
+	$(PYTHON) scripts/check_floorplan.py --settings $(SETTINGS) \
+	  --start $(PNR_DIR)/3_power_grid.def --placed $(PNR_DIR)/4_place.def \
+	  --regions $(PNR_DIR)/1_floorplan.regions
+
+# The check must fail on a pin placed on the wrong edge.
+check-floorplan-cases:
+	@mkdir -p $(BUILD)
+	@! $(PYTHON) scripts/check_floorplan.py --settings $(SETTINGS) --only outline pins \
+	  --placed tests/cases/floorplan/pin_on_wrong_edge.def --start none --regions none \
+	  > $(BUILD)/check_floorplan_case.log
+	@grep -q "MISS pins .*wrong edge: s_axis_tvalid on top" $(BUILD)/check_floorplan_case.log
+	@echo "check_floorplan fails on tests/cases/floorplan/pin_on_wrong_edge.def, as it must"

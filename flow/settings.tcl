@@ -1,0 +1,125 @@
+# ===========================================================================
+# settings.tcl : layout settings of the segmenter by stage
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Design and kit
+# ---------------------------------------------------------------------------
+
+set design          pns_segmenter
+set build_dir       build/pnr
+set netlist         build/synth/pns_segmenter.synth.v
+set sdc_func        constraints/pns_segmenter.func.sdc
+set threads         [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+set kit             $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform        $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef        $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef        $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_master     RM_IHPSG13_1P_256x32_c2_bm_bist
+set sram_lef        $kit/sg13g2_sram/lef/$sram_master.lef
+set slow_libs       [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                          $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# Outline: width over height, and the starting utilization that sizes it.
+# Once frozen, die_area and core_area hold the numbers and the sizing is
+# skipped.
+set aspect_ratio        1.6
+set target_utilization  0.62
+set die_area            {}
+set core_area           {}
+set core_margin         {10.08 11.34}
+set site                CoreSite
+
+# Routing tracks: x and y pitch and offset
+set tracks {
+  Metal1    {0.48 0.42 0.00 0.00}
+  Metal2    {0.48 0.42 0.00 0.00}
+  Metal3    {0.48 0.42 0.00 0.00}
+  Metal4    {0.48 0.42 0.00 0.00}
+  Metal5    {0.48 0.42 0.00 0.00}
+  TopMetal1 {3.28 3.28 1.64 1.64}
+  TopMetal2 {4.00 4.00 2.00 2.00}
+}
+set signal_layers       Metal2-Metal5
+set top_signal_layer    TopMetal1
+set keepout_size        250.0
+set keepout_layers      {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# Regions west to east, by unit instance. Their widths follow from the
+# synthesized area of their units at the local density below.
+set region_density      0.70
+set regions {
+  memory     {u_pixel_input u_line_buffers u_column_transform}
+  transform  {u_window u_row_transform u_band_energy}
+  classifier {u_classifier u_axil_slave u_control_regs}
+  tracker    {u_noise_tracker u_defect_flag u_pixel_output}
+}
+
+# Line SRAMs: columns from west to east, difference lines first
+set sram_columns        {3 3 2 2}
+set sram_difference     {*difference_line*}
+set sram_orientation    R90
+set sram_halo           {4.80 3.78}
+set sram_gap            7.56
+set channel_limits      {40.0 60.0}
+set channel_layers      {Metal2 Metal4}
+set channel_track_share 0.6
+
+# Pins by interface: edge, span from and to in um along the edge, or a
+# named span that the floorplan works out
+set pin_hor_layer       Metal3
+set pin_ver_layer       Metal2
+set pin_groups {
+  pixel_input  {left   full           {s_axis_*}}
+  pixel_output {right  below_keepout  {m_axis_*}}
+  control      {bottom classifier     {s_axil_*}}
+  clocks       {bottom centre         {clk rst_n axil_clk axil_rst_n}}
+  test         {top    west_half      {scan_en test_mode scan_in* scan_out*}}
+}
+set clock_pin_span      120.0
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+set scan_twins {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_enable_port    scan_en
+set scan_chains {
+  clk      15
+  axil_clk 1
+}
+set scan_sync_first     {*stage1*}
+set scan_stitch         1
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+# Metal5 straps are set by rows (width in um, pitch and offset in rows) and
+# lie midway between two rails. Straps of 2 um, or straps over a rail, left
+# rails beside them with no room for their via stacks to TopMetal1.
+# TopMetal1 straps come every 12.6 um for each net, so that every SRAM pin
+# channel and both supply bands of every SRAM are crossed by both nets.
+set rail_width          0.44
+set metal5_straps       {1.00 28 10}
+set topmetal1_straps    {2.20 25.20 6.00}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set place_density       0.70
+set place_seed          1
+set layer_adjustment    0.30
+set max_displacement    200
+set loop_registers      {u_noise_tracker/*loop_variance*}
