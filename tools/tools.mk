@@ -20,3 +20,7 @@ $(BUILD)/synth/$(DESIGN).synth.v: $(BUILD)/synth/synth.sha
 	$(SYNTH) $(SYNTH_DIR) $(THREADS) $(SDC_FUNC) "$(UNITS)" $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+
+.PHONY: tool-versions
+tool-versions:
+	@$(TOOL_VERSIONS)
