@@ -104,9 +104,16 @@ it (section 4).
 =================================
 
 The slave handles one access at a time. When a write (AW and W both valid)
-and a read are offered together, the write goes first. Each accepted access
-becomes one request in one core cycle, and the response (B or R) is sent
-after the core has carried it out.
+and a read are offered together, the write goes first. The slave raises
+AWREADY and WREADY together, or ARREADY, one ``axil_clk`` cycle after it
+sees the valid signals, and only when no access is outstanding and the core
+has finished the previous request. Each accepted access becomes one request
+in one core cycle, and the response (B or R) is sent after the core has
+carried it out. An access takes about five ``axil_clk`` cycles.
+
+A clear or CLEAR_ALL takes effect after the update of the pixel that
+reached the tracker two core cycles earlier and before the update of every
+later pixel.
 
 .. table:: Outcomes where requests meet
 
@@ -118,7 +125,7 @@ after the core has carried it out.
    variance read against a same-class update               returns the variance after every update of an earlier core cycle; which in-flight pixel is included is free
    variance clear against a same-class pixel               the clear is atomic: each update of that class falls wholly before it (erased) or after it (starting from 0); the variance used by every result agrees with that order
    CLEAR_ALL                                               as a clear of every class in one core cycle
-   FLUSH against input                                     ``s_axis_tready`` is low from the request until the flush ends; the stream then restarts at the next TUSER
+   FLUSH against input                                     a beat may still be accepted in the cycle of the request and belongs to the flushed stream; ``s_axis_tready`` is then low until the flush ends, and the stream restarts at the next TUSER
    STATUS clear against a new event in the same cycle      the bit stays set
    ======================================================  ======================================================================================================================================================================
 
@@ -127,11 +134,13 @@ after the core has carried it out.
 
 .. table:: Reset outcomes
 
-   ============================================  =======================================================================================
+   ============================================  ==================================================================================================================================================
    Case                                          Outcome
-   ============================================  =======================================================================================
-   core reset during an access                   the access is answered SLVERR (read data 0); its effect, if any, is erased by the reset
+   ============================================  ==================================================================================================================================================
+   core reset during an access                   a response not yet presented when ``rst_n`` is asserted is answered SLVERR with read data 0, and the reset erases the access's effect, if any
+   response at the first two ``axil_clk`` edges  a response presented at the first or second ``axil_clk`` edge after ``rst_n`` is asserted may be OKAY with undefined read data, because the slave sees the core reset through two flops
    access offered while the core is in reset     not accepted until the core's reset has been released for two ``axil_clk`` edges
-   AXI4-Lite reset during an access              a write is done whole or not at all; no response is given
+   AXI4-Lite reset during an access              ready, BVALID and RVALID fall as soon as ``axil_rst_n`` is asserted and the access gets no response; a write whose AW and W handshake completed is done whole or not at all
+   master valid signals in an AXI4-Lite reset    the master drives its valid signals low while ``axil_rst_n`` is low, as AXI requires; a write still offered at the first two edges of the reset may be carried out whole
    access in the first cycle after a reset ends  accepted and carried out normally once the ready signals rise
-   ============================================  =======================================================================================
+   ============================================  ==================================================================================================================================================

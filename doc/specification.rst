@@ -252,6 +252,22 @@ when the output FIFO is empty. The FIFO and the credit counter that limits
 take a credit, and a credit returns when its result is accepted at
 ``m_axis``. A credit therefore stays out for at least ``P + 1`` cycles, and
 ``D >= P + 2`` keeps one result per cycle flowing with both ports ready.
+The latency divides as below; an internal beat counts from the cycle in
+which an accepted beat at its place would have been accepted.
+
+.. table:: Latency by section
+
+   ==============================================  ======
+   Section                                         Cycles
+   ==============================================  ======
+   input register to window (``pixel_input`` to    7
+   ``window``)
+   row transform, band energy, classifier           8
+   noise tracker, defect flag, output FIFO          6
+   ==============================================  ======
+
+``s_axis_tready`` is registered, so it reflects credits and realignment one
+cycle late; every path from the ports passes through a register first.
 
 .. table:: Latency and depth
 

@@ -14,7 +14,7 @@ import numpy as np
 LINE_PIXELS = 512
 TRIGGER_LAG = 3 * LINE_PIXELS + 3
 MIN_SWATH   = 4
-CLASSES     = 24
+CLASSES     = 26
 BANDS       = 12
 
 # ---------------------------------------------------------------------------

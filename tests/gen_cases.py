@@ -394,7 +394,7 @@ def case_config():
 
     # Clears of single classes, and a read of each after it
     events += [("drain",)]
-    for class_id in range(0, 24, 5):
+    for class_id in range(0, model.CLASSES, 5):
         address = model.ADDR_VARIANCE + 4 * class_id
         events += [("read", address), ("write", address, 0x5A5A5A), ("read", address)]
     events += line_beats(reference[5], difference[5])

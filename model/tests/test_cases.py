@@ -113,7 +113,7 @@ def test_realign_status(played):
 def test_reset_case_reads_reset_values(played):
     case, _, _ = played["reset"]
     after_reset = case.reads[8:18]
-    assert after_reset == [model.ID_VALUE, 24, 0, 0, 0, 0, 0x250FFFFF, 0x250FFFFF, 0, 0]
+    assert after_reset == [model.ID_VALUE, model.CLASSES, 0, 0, 0, 0, 0x250FFFFF, 0x250FFFFF, 0, 0]
     assert status_reads(case)[1:] == [model.BEATS_DROPPED, 0, model.BEATS_DROPPED, 0]
 
 

@@ -348,7 +348,7 @@ def test_mid_line_reset_then_dropped_beats():
 def test_reset_values():
     segmenter = model.Segmenter()
     assert segmenter.register(model.ADDR_ID) == 0x504E5301
-    assert segmenter.register(model.ADDR_PARAMS) == 24
+    assert segmenter.register(model.ADDR_PARAMS) == model.CLASSES
     assert segmenter.register(model.ADDR_CONTROL) == 0
     assert segmenter.register(model.ADDR_STATUS) == 0
     assert segmenter.register(0x100) == 0
@@ -358,15 +358,20 @@ def test_reset_values():
 
 def test_register_masks_and_unused_addresses():
     segmenter = model.Segmenter()
-    for address in (0x000, 0x004, 0x010, 0x10C, 0x114, 0x180, 0x280, 0x45C, 0x460, 0x860):
+    past = model.CLASSES
+    codebook_past = 0x100 + 16 * past
+    class_set_past = 0x400 + 4 * past
+    variance_past = 0x800 + 4 * past
+    for address in (0x000, 0x004, 0x010, 0x10C, 0x114, 0x180, codebook_past, 0x45C,
+                    class_set_past, variance_past):
         segmenter.write(address, 0xFFFFFFFF)
     assert segmenter.register(0x000) == model.ID_VALUE
-    assert segmenter.register(0x004) == 24
+    assert segmenter.register(0x004) == model.CLASSES
     assert segmenter.register(0x114) == 0x3F3F3F3F
     assert segmenter.register(0x117) == 0x3F3F3F3F
     assert segmenter.register(0x180) == 0x3F3F3F3F
     assert segmenter.register(0x45C) == 0x3FFFFFFF
-    for address in (0x010, 0x10C, 0x110, 0x280, 0x460, 0x860):
+    for address in (0x010, 0x10C, 0x110, codebook_past, class_set_past, variance_past):
         assert segmenter.register(address) == 0
 
 
@@ -386,7 +391,7 @@ def test_variance_write_clears_and_clear_all():
     assert segmenter.register(0x800) == 0
     assert segmenter.register(0x804) > 0
     segmenter.write(model.ADDR_CONTROL, model.CONTROL_CLEAR_ALL)
-    assert segmenter.variance == [0] * 24
+    assert segmenter.variance == [0] * model.CLASSES
 
 
 def test_status_is_write_one_to_clear():
