@@ -7,7 +7,7 @@ BUILD    := build
 THREADS  ?= 8
 PYTHON   ?= python3
 
-.PHONY: all test model-test cases bench early signoff clean
+.PHONY: all ci model-test cases bench-signoff early signoff clean
 
 all: place
 
@@ -26,6 +26,18 @@ model-test:
 
 cases:
 	$(PYTHON) tests/gen_cases.py
+
+# Sign-off runs, each with its own folder
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+
+bench-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
+
+early: $(BUILD)/pnr/4_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/4_place.def -j $(THREADS)
+
+# Continuous integration
+ci: model-test bench-signoff check-floorplan-cases place check-floorplan early
 
 clean:
 	rm -rf $(BUILD)/*
