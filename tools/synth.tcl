@@ -10,6 +10,7 @@ set rtl_files [lrange $argv 4 end]
 set top        pns_segmenter
 set stdcell    $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 set sram       $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set platform   $env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_cell  RM_IHPSG13_1P_256x32_c2_bm_bist
 
 file mkdir $out_dir/reports
@@ -19,11 +20,12 @@ set_thread_count $threads
 # Libraries, slow corner
 # ---------------------------------------------------------------------------
 
-# The macro's Liberty goes last, because the first file sets the units.
+# The macro's Liberty goes last, because the first file sets the units. The
+# LEFs are the platform's, which sign-off reads too.
 read_liberty $stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $sram/lib/${sram_cell}_slow_1p08V_125C.lib
-read_lef -tech $stdcell/lef/sg13g2_tech.lef
-read_lef $stdcell/lef/sg13g2_stdcell.lef $sram/lef/$sram_cell.lef
+read_lef -tech $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef $sram/lef/$sram_cell.lef
 
 # Scan flops are left to the scan replacement step, so every register maps
 # to a plain flop that has a scan twin.
