@@ -14,8 +14,8 @@ set threads         [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 set kit             $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform        $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set tech_lef        $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef        $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set tech_lef        $platform/lef/sg13g2_tech.lef
+set cell_lef        $platform/lef/sg13g2_stdcell.lef
 set sram_master     RM_IHPSG13_1P_256x32_c2_bm_bist
 set sram_lef        $kit/sg13g2_sram/lef/$sram_master.lef
 set slow_libs       [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -42,7 +42,7 @@ set tracks {
   Metal3    {0.48 0.42 0.00 0.00}
   Metal4    {0.48 0.42 0.00 0.00}
   Metal5    {0.48 0.42 0.00 0.00}
-  TopMetal1 {3.28 3.28 1.64 1.64}
+  TopMetal1 {2.28 2.28 1.46 1.46}
   TopMetal2 {4.00 4.00 2.00 2.00}
 }
 set signal_layers       Metal2-Metal5

@@ -66,7 +66,9 @@ def read_settings(path):
 def setting_path(settings, name):
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
     value = settings[name].replace("$::env(PDK_ROOT)/ihp-sg13g2/libs.ref", kit)
-    value = value.replace("$kit", kit).replace("$sram_master", settings["sram_master"])
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
+    value = value.replace("$kit", kit).replace("$platform", platform)
+    value = value.replace("$sram_master", settings["sram_master"])
     return value.replace("${sram_master}", settings["sram_master"])
 
 
