@@ -74,12 +74,12 @@ set_input_delay {*}$core_edge    -min 0.0    [get_ports rst_n]
 set_input_delay {*}$control_edge -max 3.125  [get_ports axil_rst_n]
 set_input_delay {*}$control_edge -min 0.0    [get_ports axil_rst_n]
 
-# scan_en and test_mode reach both domains, so each carries a delay on both clocks.
+# scan_en and test_mode reach both domains but are budgeted on clk alone. A
+# second delay on axil_clk would also apply to every path into the clk
+# registers, through the reset bypass too.
 set test_controls [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_edge    -max 1.5625            $test_controls
-set_input_delay {*}$core_edge    -min 0.0               $test_controls
-set_input_delay {*}$control_edge -max 3.125  -add_delay $test_controls
-set_input_delay {*}$control_edge -min 0.0    -add_delay $test_controls
+set_input_delay {*}$core_edge -max 1.5625 $test_controls
+set_input_delay {*}$core_edge -min 0.0    $test_controls
 
 # Chains 0 to 14 shift on clk and chain 15 on axil_clk.
 set core_scan_in  {}
