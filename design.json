@@ -63,11 +63,14 @@
     "plusargs": [
       "+test=workload",
       "+test=gaps +seed=1",
+      "+test=gaps +seed=2",
       "+test=same_class_runs",
       "+test=edges",
       "+test=realign",
-      "+test=config",
+      "+test=config +seed=1",
+      "+test=config +seed=2",
       "+test=resets +seed=1",
+      "+test=resets +seed=2",
       "+test=registers"
     ]
   },
