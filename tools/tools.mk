@@ -7,6 +7,11 @@ PNR     = laypnr -exit
 SIM     = poppy sim
 EQCHECK = eqcheck --config
 
+# Simulator options: the top module, and cell models run without their
+# timing (paths and checks)
+SIM_TOP       = --top
+SIM_NO_TIMING = -nospecify
+
 TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
 
 # ---------------------------------------------------------------------------
