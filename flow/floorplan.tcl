@@ -124,13 +124,17 @@ proc constant_net {net} {
   return 0
 }
 
+set by_name [dict create]
+foreach inst $line_srams {
+  dict set by_name [$inst getName] $inst
+}
 set difference_srams {}
 set reference_srams {}
-foreach inst [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $line_srams] {
-  if {[string match $sram_difference [$inst getName]]} {
-    lappend difference_srams $inst
+foreach name [lsort -dictionary [dict keys $by_name]] {
+  if {[string match $sram_difference $name]} {
+    lappend difference_srams [dict get $by_name $name]
   } else {
-    lappend reference_srams $inst
+    lappend reference_srams [dict get $by_name $name]
   }
 }
 if {[llength $difference_srams] != [lindex $sram_columns 0]} {
@@ -268,7 +272,6 @@ foreach row [$block getRows] {
 # ---------------------------------------------------------------------------
 
 set die_w [expr {$die_x1 - $die_x0}]
-set die_h [expr {$die_y1 - $die_y0}]
 lassign [dict get $region_bounds classifier] classifier_x0 classifier_x1
 set spans [dict create \
   full          [list $core_y0 $core_y1] \

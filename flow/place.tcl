@@ -20,7 +20,10 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 # Global placement and scan chains
 # ---------------------------------------------------------------------------
 
-global_placement -timing_driven -routability_driven -density $place_density
+# Placement leaves the netlist alone. Its own buffering chained the scan
+# enable, which reaches every flop, through over 40 buffers (6 ns) in one
+# run, and setup repair could not undo that.
+global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 
 if {$scan_stitch} {
   source flow/scan_stitch.tcl
@@ -33,6 +36,7 @@ if {$scan_stitch} {
 estimate_parasitics -placement
 buffer_ports
 repair_design
+repair_timing -setup
 detailed_placement -max_displacement $max_displacement
 check_placement
 

@@ -55,6 +55,8 @@ define_pdn_grid -name sram -macro -cells $sram_master -orient $sram_orientation 
 add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
 
 pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 write_db $build_dir/3_power_grid.odb
 write_def $build_dir/3_power_grid.def

@@ -35,7 +35,8 @@ set core_area           {}
 set core_margin         {10.08 11.34}
 set site                CoreSite
 
-# Routing tracks: x and y pitch and offset
+# Routing tracks: x and y pitch and offset. The platform's own tracks miss
+# the cells' pin grid, so Metal1 to Metal5 take 0.48 um in x and 0.42 um in y.
 set tracks {
   Metal1    {0.48 0.42 0.00 0.00}
   Metal2    {0.48 0.42 0.00 0.00}
@@ -70,8 +71,8 @@ set channel_limits      {40.0 60.0}
 set channel_layers      {Metal2 Metal4}
 set channel_track_share 0.6
 
-# Pins by interface: edge, span from and to in um along the edge, or a
-# named span that the floorplan works out
+# Pins by interface: edge, span along it and port patterns. The floorplan
+# works out each named span from the die, the regions and the keep-out.
 set pin_hor_layer       Metal3
 set pin_ver_layer       Metal2
 set pin_groups {
@@ -119,7 +120,6 @@ set topmetal1_straps    {2.20 25.20 6.00}
 # ---------------------------------------------------------------------------
 
 set place_density       0.70
-set place_seed          1
 set layer_adjustment    0.30
 set max_displacement    200
 set loop_registers      {u_noise_tracker/*loop_variance*}
