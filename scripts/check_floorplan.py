@@ -384,7 +384,7 @@ def check_chains(verdict, settings, layout, macros):
             loads.setdefault(net, []).append((instance, pin))
 
     def follow(net):
-        """Scan inputs and scan output ports behind a net, through buffers."""
+        """Scan inputs and scan output ports behind a net, through buffers and inverters."""
         found, ports, queue, visited = [], [], [net], set()
         while queue:
             net = queue.pop()
@@ -398,6 +398,8 @@ def check_chains(verdict, settings, layout, macros):
                     found.append(instance)
                 elif pin == "A" and re.search(r"buf|dlygate", layout["components"][instance]["master"]):
                     queue.append(pin_net.get((instance, "X")))
+                elif pin == "A" and re.search(r"_inv_", layout["components"][instance]["master"]):
+                    queue.append(pin_net.get((instance, "Y")))
         return found, ports
 
     scan_flops = {n for n, c in layout["components"].items() if macros[c["master"]]["pins"].get("SCD")}
