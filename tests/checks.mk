@@ -1,8 +1,8 @@
 # ===========================================================================
-# checks.mk : reset check in four states
+# checks.mk : reset check in four states and scan shift run
 # ===========================================================================
 
-# Serves included by the top Makefile, or alone as make -f tests/checks.mk TARGET
+# Included by the top Makefile, or run alone: make -f tests/checks.mk TARGET
 
 DESIGN  ?= pns_segmenter
 BUILD   ?= build
@@ -15,13 +15,16 @@ endif
 KIT_REF        = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MODELS    = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
                  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CELL_MODELS    = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                 $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 CHECK_RTL      = rtl/pns_pkg.sv $(filter-out rtl/pns_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 CHECKS_DIR     = $(BUILD)/checks
+SCAN_DIR       = $(BUILD)/scan
 
-.PHONY: checks xcheck xcheck-fault
+.PHONY: checks xcheck xcheck-fault scan-sim scan-sim-fault
 
-checks: xcheck xcheck-fault
+checks: xcheck xcheck-fault scan-sim scan-sim-fault
 
 # ---------------------------------------------------------------------------
 # Reset check in four states
@@ -57,3 +60,46 @@ xcheck-fault:
 	@grep -q "^XCHECK FAIL: s_axis_tready unknown" $(XCHECK_FAULT_DIR)/xcheck.out \
 	  || { echo "xcheck-fault: FAIL, xcheck failed for another reason"; exit 1; }
 	@echo "xcheck-fault: PASS, xcheck fails with $(XCHECK_FAULT_PATCH) applied"
+
+# ---------------------------------------------------------------------------
+# Scan shift run
+# ---------------------------------------------------------------------------
+
+# The latest layout after scan stitching, written out as a netlist
+SCAN_DEF       ?= $(lastword $(BUILD)/pnr/4_place.def $(sort $(wildcard $(BUILD)/pnr/[4-9]_*.def)))
+SCAN_NETLIST   ?= $(SCAN_DIR)/stitched.v
+SCAN_SOURCES    = +define+FUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) tests/scan/scan_shift_tb.sv
+SCAN_CUT_CHAIN  = 5
+
+$(SCAN_DIR)/stitched.v: $(SCAN_DEF)
+	@mkdir -p $(@D)
+	@SCAN_DEF=$< SCAN_NETLIST=$@ $(PNR) tests/scan/write_netlist.tcl > $(SCAN_DIR)/write_netlist.log 2>&1 \
+	  || { tail -20 $(SCAN_DIR)/write_netlist.log; exit 1; }
+
+# Trace the chains, shift through all of them at once, then judge each
+define scan_shift
+	@mkdir -p $(2)
+	@$(PYTHON) tests/scan/scan_chains.py trace $(1) --out $(2)
+	@-$(SIM) $(SIM_NO_TIMING) $(SCAN_SOURCES) $(1) $(SIM_TOP) scan_shift_tb -f $(2)/chains.f \
+	  > $(2)/shift.log 2>&1
+	@$(PYTHON) tests/scan/scan_chains.py report --out $(2) > $(2)/report.txt; status=$$?; \
+	  cat $(2)/report.txt; exit $$status
+endef
+
+scan-sim: $(SCAN_NETLIST)
+	$(call scan_shift,$(SCAN_NETLIST),$(SCAN_DIR))
+
+# The run must fail on a copy of the netlist with one chain cut
+scan-sim-fault: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_DIR)/fault
+	@$(PYTHON) tests/scan/scan_chains.py cut $(SCAN_NETLIST) --chain $(SCAN_CUT_CHAIN) \
+	  --out $(SCAN_DIR)/fault/cut_chain.v
+	@if $(MAKE) -s -f tests/checks.mk scan-sim SCAN_NETLIST=$(SCAN_DIR)/fault/cut_chain.v \
+	    SCAN_DIR=$(SCAN_DIR)/fault > $(SCAN_DIR)/fault/scan-sim.out 2>&1; then \
+	  cat $(SCAN_DIR)/fault/scan-sim.out; \
+	  echo "scan-sim-fault: FAIL, the run passed with chain $(SCAN_CUT_CHAIN) cut"; exit 1; \
+	fi
+	@grep "^SHIFT chain $(SCAN_CUT_CHAIN) " $(SCAN_DIR)/fault/shift.log
+	@grep -q "^SHIFT chain $(SCAN_CUT_CHAIN) FAIL" $(SCAN_DIR)/fault/shift.log \
+	  || { echo "scan-sim-fault: FAIL, the simulation did not fail on chain $(SCAN_CUT_CHAIN)"; exit 1; }
+	@echo "scan-sim-fault: PASS, the shift run fails with chain $(SCAN_CUT_CHAIN) cut"
