@@ -9,15 +9,9 @@ Run 01: First Full-Size Placement
 1 Synthesis by unit
 ===================
 
-The full RTL (``CLASSES`` = 24) was synthesized at the slow corner with
-registers kept by name and each unit kept as a module. It gives 67,723 cells,
-10,659 of them flops, and 1.589 mm² including the ten SRAMs (0.495 mm²). The
-estimate of the layout meets 6.25 ns with 0.13 ns to spare.
-
-::
-
-   Note: [FLOW-040] 67723 cells, 10659 of them registers, area 1589234.8; the clock
-   of 6.25 ns is met with 0.13 ns to spare, by an estimate of the layout
+The full RTL was synthesized at the slow corner with registers kept by name
+and each unit kept as a module. It gives 67,640 cells, 10,659 of them flops,
+and 1.587 mm² including the ten SRAMs (0.495 mm²).
 
 The table below lists cells, flops and area by unit, SRAMs included in the
 line buffers.
@@ -31,71 +25,70 @@ line buffers.
      - Flops
      - Area (µm²)
    * - ``classifier``
-     - 26,220
+     - 26,229
      - 2,931
-     - 382,489
+     - 382,415
    * - ``row_transform``
-     - 13,173
+     - 13,140
      - 1,085
-     - 177,055
+     - 175,702
    * - ``noise_tracker``
-     - 7,612
+     - 7,632
      - 1,656
-     - 135,406
+     - 135,520
    * - ``band_energy``
-     - 7,277
+     - 7,161
      - 434
-     - 92,885
+     - 91,870
    * - ``window``
-     - 4,371
+     - 4,386
      - 1,679
-     - 106,831
+     - 106,991
    * - ``pixel_output``
-     - 3,428
+     - 3,443
      - 1,635
-     - 98,481
+     - 98,383
    * - ``line_buffers``
-     - 1,952
+     - 1,972
      - 501
-     - 532,511
+     - 532,729
    * - ``column_transform``
-     - 1,291
+     - 1,285
      - 249
-     - 22,461
+     - 22,539
    * - ``defect_flag``
-     - 968
+     - 972
      - 143
-     - 14,974
+     - 14,975
    * - ``pixel_input``
-     - 477
+     - 478
      - 131
-     - 9,453
+     - 9,431
    * - ``axil_slave``
-     - 380
+     - 375
      - 95
-     - 7,052
+     - 7,028
    * - ``control_regs``
-     - 339
+     - 337
      - 116
-     - 7,938
+     - 7,860
    * - top level
-     - 235
+     - 230
      - 4
-     - 1,698
+     - 1,671
    * - Total
-     - 67,723
+     - 67,640
      - 10,659
-     - 1,589,235
+     - 1,587,115
 
 The design is 42,000 cells short of the planned 110,000, and the standard
-cells take 1.09 mm² against the plan's 1.75 mm². Raising ``CLASSES`` to 26
-adds about 2,000 cells, so the size stays near 70,000 cells.
+cells take 1.09 mm² against the plan's 1.75 mm².
 
 2 Floorplan
 ===========
 
 Scan replacement turns the 10,659 flops into their scan twins and adds 14%
-to the standard-cell area (1.094 to 1.249 mm²). At 62% starting utilization
+to the standard-cell area (1.092 to 1.247 mm²). At 62% starting utilization
 the floorplan sizes the outline below. It is not frozen yet, so
 ``die_area`` in ``flow/settings.tcl`` stays empty and the outline follows the
 netlist.
@@ -107,15 +100,15 @@ netlist.
    * - Figure
      - Value
    * - Die
-     - 2149.92 x 1341.90 µm (aspect 1.602)
+     - 2148.48 x 1341.90 µm (aspect 1.601)
    * - Core
-     - 2129.76 x 1319.22 µm
+     - 2128.32 x 1319.22 µm
    * - Standard cells after scan replacement
-     - 1,249,289 µm²
+     - 1,247,168 µm²
    * - SRAMs
      - 494,885 µm²
    * - Starting utilization
-     - 62.08%
+     - 62.05%
 
 The SRAM columns take 1250 µm of the 1319 µm core height, so the rows
 beside the memory region are only those under the two-SRAM columns, and the
@@ -135,84 +128,99 @@ listed below.
      - Placed density
    * - memory
      - 10.08 to 677.20
-     - 82,352
-     - 51.2%
-     - 45%
+     - 82,626
+     - 51.3%
+     - 41%
    * - transform
-     - 677.20 to 1135.68
-     - 423,251
+     - 677.20 to 1133.28
+     - 421,042
      - 70.0%
-     - 63%
+     - 66%
    * - classifier
-     - 1135.68 to 1615.68
-     - 443,136
+     - 1133.28 to 1613.28
+     - 442,962
      - 70.0%
-     - 60%
+     - 59%
    * - tracker
-     - 1615.68 to 2139.84
-     - 298,794
-     - 47.1%
-     - 57%
+     - 1613.28 to 2138.40
+     - 298,808
+     - 47.0%
+     - 56%
 
 3 Placement
 ===========
 
 Placement stitches 16 chains by location (15 on ``clk`` of 704 to 705 flops,
-one on ``axil_clk`` of 95), buffers the ports and repairs slew, load and
-fan-out. ``make check-floorplan`` passes every target. Timing is at the slow
-corner with 5% OCV, ideal clocks and placement parasitics.
+one on ``axil_clk`` of 95), buffers the ports, repairs slew, load and fan-out,
+and repairs setup before legalization. ``make check-floorplan`` passes every
+target. Timing is at the slow corner with 5% OCV, ideal clocks and placement
+parasitics.
 
-The first placement left 661 recovery checks failing by up to 0.40 ns
-(TNS -66.2 ns). Their paths started at ``test_mode``, which carried a
-second input delay of 3.125 ns on ``axil_clk``. That delay applied to every
-path from the port, also through the reset bypass into the ``clk``
-registers. ``scan_en`` and ``test_mode`` are now budgeted on ``clk`` alone
-(1.5625 ns), and no recovery check fails.
+Three faults were found and mended on the way. The table below gives the
+placed timing before and after each fix.
 
-.. list-table:: Placed timing before and after the test pin budget
+.. list-table:: Placed timing by fix
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 44 14 14 14 14
 
-   * - Figure
-     - Before
-     - After
-   * - WNS (ns)
+   * - Run
+     - WNS (ns)
+     - TNS (ns)
+     - Failing ends
+     - Loop slack (ns)
+   * - Delay on ``axil_clk`` for ``test_mode``
      - -0.40
-     - -0.25
-   * - TNS (ns)
      - -66.57
-     - -0.25
-   * - Failing recovery endpoints
-     - 661
-     - 0
-   * - Failing ``clk`` endpoints
-     - 5
-     - 1
-   * - Worst loop path slack (ns)
+     - 666
      - 1.078
+   * - Test pins budgeted on ``clk`` alone
+     - -0.25
+     - -0.25
+     - 1
      - 0.975
-   * - Cell utilization after repair
-     - 64.3%
-     - 63.9%
+   * - New RTL, placement buffers the netlist
+     - -1.95
+     - -469.01
+     - many
+     - 0.618
+   * - Placement leaves the netlist, setup repair
+     - -0.22
+     - -2.58
+     - 22
+     - 0.742
+
+The first placement left 661 recovery checks failing by up to 0.40 ns.
+Their paths started at ``test_mode``, which carried a second input delay of
+3.125 ns on ``axil_clk``. That delay applied to every path from the port,
+also through the reset bypass into the ``clk`` registers. ``scan_en`` and
+``test_mode`` are now budgeted on ``clk`` alone (1.5625 ns), and no recovery
+check fails.
+
+The one ``clk`` path then failing ran from ``m_axis_tready`` through nine
+levels of ``u_pixel_output`` logic to its FIFO count (-0.25 ns), and the RTL
+now forms the count ahead of ``m_axis_tready``.
+
+After that RTL change the timing-driven placer buffered ``scan_en``, which
+reaches all 10,659 flops, as a chain of over 40 buffers::
+
+   1.562    1.562 ^ input external delay
+   0.292    1.861 ^ rebuffer7413/X (sg13g2_buf_1)
+   ...
+   0.106    5.986 ^ rebuffer10553/X (sg13g2_buf_16)
+            5.700   data required time
+           -1.950   slack (VIOLATED)
+
+Setup repair could not undo the chain (WNS -1.40 ns), and a scan enable
+left out of timing during placement got a fan-out tree 4.5 ns late. The
+placer now leaves the netlist alone, and electrical and setup repair build
+the trees. The worst 16 failing ends are still ``SCE`` pins of the line
+buffer capture registers (-0.22 ns), which sit farthest from the ``scan_en``
+pin, and four data ends fail by 0.05 ns or less.
 
 The noise tracker loop closes from ``u_noise_tracker/loop_variance`` back to
-itself with 0.975 ns to spare at worst (``loop_variance[1]`` to
-``loop_variance[16]``, 4.71 ns of 5.69 ns). Every one of its 24 bits meets.
-
-The one failing path runs from ``m_axis_tready`` through nine levels of
-``u_pixel_output`` logic to ``u_pixel_output/count[5]``, and misses by
-0.25 ns after the 3.1 ns input budget::
-
-   3.100    3.100 v input external delay
-   0.413    3.519 v input14570/X (sg13g2_buf_1)
-   ...
-   0.238    5.956 ^ u_pixel_output/_1901_/X (sg13g2_xor2_1)
-            5.713   data required time
-           -0.243   slack (VIOLATED)
-
-Timing repair after the clock tree may close it, but the count's update from
-``m_axis_tready`` leaves 2.9 ns for logic, and a registered ready would give
-it margin. At placement the hold checks into the SRAM data pins miss by up to
+itself with 0.742 ns to spare at worst (``loop_variance[14]`` to
+``loop_variance[20]``, 4.92 ns against 5.67 ns). Every one of its 24 bits
+meets. At placement the hold checks into the SRAM data pins miss by up to
 0.35 ns with ideal clocks, which is for hold repair after the clock tree.
 
 4 Sign-off early run
