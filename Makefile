@@ -17,6 +17,9 @@ all: place
 # Layout stages
 -include flow/flow.mk
 
+# Own checks: four-state reset and scan shift simulations
+-include tests/checks.mk
+
 $(BUILD):
 	mkdir -p $(BUILD)
 
@@ -37,7 +40,7 @@ early: $(BUILD)/pnr/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/4_place.def -j $(THREADS)
 
 # Continuous integration
-ci: model-test bench-signoff check-floorplan-cases place check-floorplan early
+ci: model-test bench-signoff xcheck xcheck-fault check-floorplan-cases place check-floorplan early scan-sim scan-sim-fault
 
 clean:
 	rm -rf $(BUILD)/*
