@@ -7,7 +7,7 @@ BUILD    := build
 THREADS  ?= 8
 PYTHON   ?= python3
 
-.PHONY: all ci model-test cases bench-signoff early signoff clean
+.PHONY: all ci picture model-test cases bench-signoff early signoff clean
 
 all: place
 
@@ -38,6 +38,13 @@ bench-signoff:
 
 early: $(BUILD)/pnr/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/4_place.def -j $(THREADS)
+
+# Layout picture for the README, from the latest stage's DEF
+PICTURE_DEF ?= $(BUILD)/pnr/4_place.def
+
+picture:
+	QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DEF) PICTURE=runs/layout.png \
+	  openroad -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
 
 # Continuous integration
 ci: model-test bench-signoff xcheck xcheck-fault check-floorplan-cases place check-floorplan early scan-sim scan-sim-fault

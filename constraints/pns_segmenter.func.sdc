@@ -81,6 +81,12 @@ set test_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_edge -max 1.5625 $test_controls
 set_input_delay {*}$core_edge -min 0.0    $test_controls
 
+# Function holds both test pins low, as the shift mode holds them high. The
+# scan enable then times no path into the 10,659 scan inputs, which it only
+# reaches in the shift mode at 40 ns.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
 # Chains 0 to 14 shift on clk and chain 15 on axil_clk.
 set core_scan_in  {}
 set core_scan_out {}

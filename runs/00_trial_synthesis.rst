@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. r01_trial_synthesis.rst : first full-size synthesis and the class count
+.. 00_trial_synthesis.rst : first full-size synthesis and the class count
 .. ===========================================================================
 
-==================================
-Run r01: Trial Synthesis, CLASSES
-==================================
+================================
+Run 00: Trial Synthesis, CLASSES
+================================
 
 1 Purpose
 =========
