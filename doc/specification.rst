@@ -255,16 +255,18 @@ take a credit, and a credit returns when its result is accepted at
 The latency divides as below; an internal beat counts from the cycle in
 which an accepted beat at its place would have been accepted.
 
-.. table:: Latency by section
+.. list-table:: Latency by section
+   :header-rows: 1
+   :widths: 70 30
 
-   ==============================================  ======
-   Section                                         Cycles
-   ==============================================  ======
-   input register to window (``pixel_input`` to    7
-   ``window``)
-   row transform, band energy, classifier           8
-   noise tracker, defect flag, output FIFO          6
-   ==============================================  ======
+   * - Section
+     - Cycles
+   * - input register to window (``pixel_input`` to ``window``)
+     - 7
+   * - row transform, band energy, classifier
+     - 8
+   * - noise tracker, defect flag, output FIFO
+     - 6
 
 ``s_axis_tready`` is registered, so it reflects credits and realignment one
 cycle late; every path from the ports passes through a register first.
@@ -340,3 +342,120 @@ and ``test_mode`` are 1 and both clocks run at 25 MHz from the tester. In
 The AXI4-Lite slave and the register map are described in the interface
 description. Configuration and variances are held on ``clk`` next to the
 units that use them.
+
+6 Physical design
+=================
+
+6.1 Outline
+-----------
+
+The macro is a 1.6:1 rectangle, long east to west along the pixel flow.
+Its core is sized for a starting utilization of 62%, counted as the area of
+the standard cells after synthesis and scan replacement, before placement
+buffering and repair, plus the ten SRAMs, over the core area. Run 01 gives
+the figures below for ``CLASSES = 26``. The outline is fixed at RTL freeze;
+until then the floorplan stage sizes it from the netlist.
+
+.. table:: Outline derivation (run 01)
+
+   ====================================  ====================
+   Figure                                Value
+   ====================================  ====================
+   Standard cells after scan             1,247,289 um2
+   Ten SRAMs (416.64 x 118.78 um each)   494,885 um2
+   Core at 62%                           2128.32 x 1319.22 um
+   Die (core margin 10.08 and 11.34 um)  2148.48 x 1341.90 um
+   ====================================  ====================
+
+6.2 Floorplan
+-------------
+
+The floorplan follows the pixel flow with four regions from west to east.
+Each region's width comes from the synthesized area of its units at no
+more than 70% local starting density.
+
+.. list-table:: Regions (run 01)
+   :header-rows: 1
+   :widths: 12 20 50 18
+
+   * - Region
+     - x (um)
+     - Contents
+     - Starting density
+   * - memory
+     - 10.08 to 677.20
+     - ten SRAMs in columns of 3, 3, 2 and 2; input stage, line-buffer logic and column transform beside the two-SRAM columns
+     - 51%
+   * - transform
+     - 677.20 to 1135.68
+     - window, row transform, band energy
+     - 70%
+   * - classifier
+     - 1135.68 to 1615.68
+     - distance units, minimum tree, AXI4-Lite slave at the south edge
+     - 70%
+   * - tracker
+     - 1615.68 to 2139.84
+     - noise tracker, defect flag, output FIFO, south of the keep-out
+     - 47%
+
+The SRAMs are turned (R90) so that their pin edge faces east. Each column
+has a pin channel sized from its live nets and the Metal2 and Metal4
+tracks, between 40 and 60 um; run 01 gave 53.76, 52.80, 40.32 and 40.32 um.
+The difference-line SRAMs stand in the western column. A 250 um square at
+the north-east corner of the die is kept out: a hard placement blockage and
+routing blockages on Metal1 to Metal5, so that only TopMetal1 crosses it.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Ports
+     - Edge
+   * - ``s_axis_*``
+     - west
+   * - ``m_axis_*``
+     - east, below the keep-out
+   * - ``s_axil_*``
+     - south, under the classifier
+   * - ``clk``, ``rst_n``, ``axil_clk``, ``axil_rst_n``
+     - south, centre
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - north, west half
+
+Signals route on Metal2 to Metal5, and TopMetal1 is allowed. TopMetal2
+belongs to the chip and is not used.
+
+6.3 Power grid
+--------------
+
+The grid has Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical
+straps, which are the block's supply pins. The turned SRAMs lay their Metal4
+supply pins east to west, parallel to the Metal5 straps, so TopMetal1 straps
+run over both supply bands of every SRAM and join them. The static drop is
+at most 3% per rail, all of it the block's, since the block is the only
+level of this project.
+
+6.4 Clocks and scan
+-------------------
+
+The ``clk`` tree starts at the south-centre pin and keeps to the kit's
+fan-out limit of 8. Clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``)
+group each pipeline stage's registers under its valid and the
+configuration registers under their write enables; their test enable is
+``scan_en``. The ``axil_clk`` tree is local to the slave and balanced
+against ``clk`` at the registers between them.
+
+Every flip-flop is a scan flip-flop. There are 16 chains, stitched by
+location after global placement: 15 on ``clk`` of 704 or 705 flops and one
+on ``axil_clk`` of 95. No chain crosses a clock domain or ends on a
+synchronizer's first stage. The SRAMs are outside the chains.
+
+7 Verification
+==============
+
+The reference model (``model/pns_model.py``) defines every result, the
+internal beats and the status bits. The top-level testbench plays the
+model's cases from ``tests/cases`` and compares every result bit-exactly.
+The RTL asserts the SRAM read spacing, the two-cycle capture and REN low on
+every write, which back the read multicycle path of the constraints.
