@@ -8,9 +8,57 @@ design  = "design.json"
 # axil_clk is clk divided by two outside the block, rising edges aligned
 related_clocks = [["clk", "axil_clk"]]
 
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the slave's view of the core reset: asserted by rst_n, released through two axil_clk flops"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis_tdata[47]"]
+reason = "bit 47 of the result word is 0 by the specification"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32 bits wide and the two low address bits are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_wstrb[0]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "byte strobes are ignored; every write writes the whole register"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "no register has a writable bit above bit 29"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_tdata[21]", "s_axis_tdata[22]", "s_axis_tdata[23]"]
+reason = "bits 23:21 of the input beat are ignored by the specification"
+
+# The layout to judge: the final stage, or an earlier one with -D stage=NAME
+[vars]
+stage = "final"
+
 [files]
 synth = "build/synth/pns_segmenter.synth.v"
-def   = "build/pnr/final.def"
+def   = "build/pnr/$stage.def"
 gds   = "build/pnr/final.gds"
 
 # ---------------------------------------------------------------------------
