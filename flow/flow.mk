@@ -15,7 +15,8 @@ SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).synth.v
 PNR_DIR       = $(BUILD)/pnr
 SETTINGS      = flow/settings.tcl
 
-.PHONY: synth floorplan scan-replace power-grid place check-floorplan check-floorplan-cases FORCE
+.PHONY: synth floorplan scan-replace power-grid place cts global-route route eco gds views \
+        check-floorplan check-floorplan-cases check-route FORCE
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -65,6 +66,27 @@ $(PNR_DIR)/3_power_grid.sha: $(PNR_DIR)/2_scan_replace.odb FORCE
 $(PNR_DIR)/4_place.sha: $(PNR_DIR)/3_power_grid.odb FORCE
 	$(call stamp,$(PNR_DIR)/3_power_grid.def $(SDC_FUNC) flow/place.tcl flow/scan_stitch.tcl,Placement Scan)
 
+cts:          $(PNR_DIR)/5_cts.odb
+global-route: $(PNR_DIR)/6_global_route.odb
+route:        $(PNR_DIR)/7_detail_route.odb
+eco:          $(PNR_DIR)/8_eco.odb
+gds:          $(PNR_DIR)/final.gds
+
+# The ECO reads the parasitics of the last sign-off run where there are any.
+ECO_PARASITICS = $(BUILD)/signoff/$(DESIGN)/parasitics/*.spef
+
+$(PNR_DIR)/5_cts.sha: $(PNR_DIR)/4_place.odb FORCE
+	$(call stamp,$(PNR_DIR)/4_place.def $(SDC_FUNC) flow/cts.tcl,Clock tree)
+
+$(PNR_DIR)/6_global_route.sha: $(PNR_DIR)/5_cts.odb FORCE
+	$(call stamp,$(PNR_DIR)/5_cts.def $(SDC_FUNC) flow/global_route.tcl,Routing)
+
+$(PNR_DIR)/7_detail_route.sha: $(PNR_DIR)/6_global_route.odb FORCE
+	$(call stamp,$(PNR_DIR)/6_global_route.def $(SDC_FUNC) flow/detail_route.tcl,Routing Finishing)
+
+$(PNR_DIR)/8_eco.sha: $(PNR_DIR)/7_detail_route.odb FORCE
+	$(call stamp,$(PNR_DIR)/7_detail_route.def $(SDC_FUNC) flow/eco.tcl $(wildcard $(ECO_PARASITICS)),Routing Finishing)
+
 # Stage N_name runs flow/name.tcl.
 $(PNR_DIR)/%.odb: $(PNR_DIR)/%.sha
 	$(PNR) flow/$(patsubst $(firstword $(subst _, ,$*))_%,%,$*).tcl > $(PNR_DIR)/$*.log 2>&1 \
@@ -87,3 +109,21 @@ check-floorplan-cases:
 	  > $(BUILD)/check_floorplan_case.log
 	@grep -q "MISS pins .*wrong edge: s_axis_tvalid on top" $(BUILD)/check_floorplan_case.log
 	@echo "check_floorplan fails on tests/cases/floorplan/pin_on_wrong_edge.def, as it must"
+
+# ---------------------------------------------------------------------------
+# GDS and hand-off views
+# ---------------------------------------------------------------------------
+
+PLATFORM_DIR   = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_MASTER    = RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_DIR       = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KLAYOUT_PYTHON = $(or $(PYTHON_EXE),$(PYTHON))
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/8_eco.odb scripts/merge_gds.py
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(PNR_DIR)/final.def \
+	  --lyt $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM_MASTER).lef \
+	  --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM_MASTER).gds \
+	  --out $(PNR_DIR)/final.partial.gds > $(PNR_DIR)/gds.log 2>&1 || { tail -5 $(PNR_DIR)/gds.log; exit 1; }
+	@mv $(PNR_DIR)/final.partial.gds $@
+	@tail -1 $(PNR_DIR)/gds.log

@@ -20,6 +20,11 @@ set sram_master     RM_IHPSG13_1P_256x32_c2_bm_bist
 set sram_lef        $kit/sg13g2_sram/lef/$sram_master.lef
 set slow_libs       [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                           $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs       [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                          $kit/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
+set cell_gds        $platform/gds/sg13g2_stdcell.gds
+set sram_gds        $kit/sg13g2_sram/gds/$sram_master.gds
+set dont_use        {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # ---------------------------------------------------------------------------
 # Floorplan
@@ -123,3 +128,40 @@ set place_density       0.70
 set layer_adjustment    0.30
 set max_displacement    200
 set loop_registers      {u_noise_tracker/*loop_variance*}
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# The kit's fan-out limit of 8 holds on clock nets too, so leaf clusters
+# take 8 sinks at most. Hold is repaired with 0.1 ns in hand, which the
+# SRAM data and address pins need at the fast corner.
+set cts_cluster_size     8
+set cts_cluster_diameter 60.0
+set cts_buffer_distance  150.0
+set cts_max_skew         0.15
+set setup_margin         0.0
+set hold_margin          0.10
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# Capacity cut by layer for the global router. Metal2 carries the pin
+# access of every row, so it is cut hardest.
+set route_adjustments {
+  Metal2    0.65
+  Metal3    0.50
+  Metal4    0.15
+  Metal5    0.15
+}
+set antenna_diode       sg13g2_antennanp
+set antenna_margin      10
+set route_iterations    64
+
+# ---------------------------------------------------------------------------
+# Finishing
+# ---------------------------------------------------------------------------
+
+# Plain fill alone, because the kit's decap cells break Metal1 spacing.
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
