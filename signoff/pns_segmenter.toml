@@ -52,14 +52,16 @@ what   = "unread_input"
 names  = ["s_axis_tdata[21]", "s_axis_tdata[22]", "s_axis_tdata[23]"]
 reason = "bits 23:21 of the input beat are ignored by the specification"
 
-# The layout to judge: the final stage, or an earlier one with -D stage=NAME
+# The layout to judge: the final stage, or an earlier one with -D stage=NAME,
+# from the flow's folder or a copy of it with -D layout=FOLDER
 [vars]
-stage = "final"
+layout = "build/pnr"
+stage  = "final"
 
 [files]
 synth = "build/synth/pns_segmenter.synth.v"
-def   = "build/pnr/$stage.def"
-gds   = "build/pnr/final.gds"
+def   = "$layout/$stage.def"
+gds   = "$layout/final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
