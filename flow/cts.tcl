@@ -32,6 +32,46 @@ clock_tree_synthesis \
   -distance_between_buffers     $cts_buffer_distance \
   -max_skew                     $cts_max_skew
 
+# ---------------------------------------------------------------------------
+# axil_clk against clk
+# ---------------------------------------------------------------------------
+
+# The tree builder balances each tree alone, which leaves the small slave
+# tree far earlier than clk at the registers between them. Cells are added
+# at the axil_clk root, delay cells while they fit and then buffers, until
+# the two means meet at the slow corner.
+source scripts/clock_arrivals.tcl
+estimate_parasitics -placement
+
+proc mean_arrival {clock corner} {
+  lindex [arrival_summary [clock_arrivals [get_clocks $clock] $corner [register_clock_pins $clock]]] 5
+}
+
+set core_mean    [mean_arrival clk slow]
+set control_port [get_ports axil_clk]
+set control_root [get_nets -of_objects $control_port]
+set port_box     [[[ord::get_db_block] findBTerm axil_clk] getBBox]
+set dbu          [[ord::get_db_block] getDefUnits]
+set root_place   [list [expr {[$port_box xCenter] / double($dbu)}] [expr {[$port_box yMax] / double($dbu) + 10.0}]]
+set gap          [expr {$core_mean - [mean_arrival axil_clk slow]}]
+puts [format "balance: clk %.3f ns, axil_clk %.3f ns before balancing" $core_mean [expr {$core_mean - $gap}]]
+foreach cell $balance_cells {
+  set finest [expr {$cell eq [lindex $balance_cells end]}]
+  while {$gap > 0} {
+    set added [insert_buffer -buffer_cell $cell -net $control_root -location $root_place \
+      -buffer_name axil_clk_balance -net_name axil_clk_balance]
+    estimate_parasitics -placement
+    set next [expr {$core_mean - [mean_arrival axil_clk slow]}]
+    if {$next < 0 && (!$finest || -$next > $gap)} {
+      remove_buffers [list $added]
+      estimate_parasitics -placement
+      break
+    }
+    set gap $next
+  }
+}
+puts [format "balance: axil_clk %.3f ns after balancing" [expr {$core_mean - $gap}]]
+
 # Port budgets move from the ideal edge to the mean arrival at the
 # registers, so the constraints are read again once the trees stand.
 set ::clock_tree_built 1

@@ -29,7 +29,10 @@ foreach {layer adjustment} $route_adjustments {
 # ---------------------------------------------------------------------------
 
 file mkdir $build_dir/reports
-global_route -congestion_report_file $build_dir/reports/6_global_route.congestion.rpt -verbose
+# A given round count also keeps the router from ending early with a few
+# edges over their cut capacity.
+global_route -congestion_iterations $congestion_rounds -verbose \
+  -congestion_report_file $build_dir/reports/6_global_route.congestion.rpt
 estimate_parasitics -global_routing
 
 set report_stage 6_global_route.before_repair
@@ -44,7 +47,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $max_displacement
-global_route -end_incremental -congestion_report_file $build_dir/reports/6_global_route.congestion.rpt
+global_route -end_incremental -congestion_iterations $congestion_rounds
 estimate_parasitics -global_routing
 
 # ---------------------------------------------------------------------------

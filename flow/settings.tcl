@@ -140,6 +140,7 @@ set cts_cluster_size     8
 set cts_cluster_diameter 60.0
 set cts_buffer_distance  150.0
 set cts_max_skew         0.15
+set balance_cells        {sg13g2_dlygate4sd3_1 sg13g2_buf_2}
 set setup_margin         0.0
 set hold_margin          0.10
 
@@ -147,14 +148,15 @@ set hold_margin          0.10
 # Routing
 # ---------------------------------------------------------------------------
 
-# Capacity cut by layer for the global router. Metal2 carries the pin
-# access of every row, so it is cut hardest.
+# Capacity cut by layer for the global router. Metal2 and Metal3 carry the
+# pin access of every row, so they are cut hardest.
 set route_adjustments {
-  Metal2    0.65
-  Metal3    0.50
-  Metal4    0.15
-  Metal5    0.15
+  Metal2    0.10
+  Metal3    0.10
+  Metal4    0.00
+  Metal5    0.00
 }
+set congestion_rounds   100
 set antenna_diode       sg13g2_antennanp
 set antenna_margin      10
 set route_iterations    64

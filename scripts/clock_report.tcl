@@ -5,49 +5,19 @@
 # Sourced by the layout stages after the clock tree, with clocks propagated
 # and parasitics in place. report_stage names the output file.
 
-proc clock_arrivals {clock corner pins} {
-  set head "([get_name $clock] ^) r "
-  set arrivals {}
-  foreach pin $pins {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
-    set at [string first $head $text]
-    if {$at < 0} continue
-    if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
-      dict set arrivals [get_full_name $pin] [list $early $late]
-    }
-  }
-  return $arrivals
-}
-
-proc arrival_summary {arrivals} {
-  set early_min 1e9
-  set late_max -1e9
-  set sum 0.0
-  dict for {pin times} $arrivals {
-    lassign $times early late
-    set early_min [expr {min($early_min, $early)}]
-    set late_max  [expr {max($late_max, $late)}]
-    set sum [expr {$sum + ($early + $late) / 2}]
-  }
-  set count [dict size $arrivals]
-  list $count $early_min $late_max [expr {$count ? $sum / $count : 0.0}]
-}
-
-# Register clock pins, without the SRAMs and the clock gates
-proc register_clock_pins {clock} {
-  set pins {}
-  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property [get_lib_cells -of_objects $cell] is_macro] == 1} continue
-    if {[string match "*gcp*" [get_property [get_lib_cells -of_objects $cell] name]]} continue
-    lappend pins $pin
-  }
-  return $pins
-}
+source scripts/clock_arrivals.tcl
 
 set clock_file [open $build_dir/reports/$report_stage.clock.rpt w]
-puts $clock_file [format "%-9s %-5s %6s %9s %9s %9s %9s %9s" \
-  clock corner sinks "min (ns)" "max (ns)" "mean (ns)" "skew (ns)" "slew (ns)"]
+puts $clock_file [format "%-18s %-5s %6s %9s %9s %9s %9s %9s %9s" \
+  clock corner sinks "early" "late" "mid min" "mid max" "mid mean" "skew" "slew"]
+
+proc clock_line {file name corner summary {slew ""}} {
+  lassign $summary count early late middle_min middle_max mean
+  set line [format "%-18s %-5s %6d %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f %9s" \
+    $name $corner $count $early $late $middle_min $middle_max $mean [expr {$middle_max - $middle_min}] $slew]
+  puts $file $line
+  puts "clock: $line"
+}
 
 set clock_pins [dict create]
 foreach clock [all_clocks] {
@@ -58,13 +28,9 @@ foreach clock [all_clocks] {
     set slew [expr {max($slew, [get_property $pin slew_max])}]
   }
   foreach corner {slow fast} {
-    set arrivals [clock_arrivals $clock $corner [dict get $clock_pins $name]]
-    dict set clock_means $name $corner [lindex [arrival_summary $arrivals] 3]
-    lassign [arrival_summary $arrivals] count early late mean
-    set line [format "%-9s %-5s %6d %9.3f %9.3f %9.3f %9.3f %9.3f" \
-      $name $corner $count $early $late $mean [expr {$late - $early}] $slew]
-    puts $clock_file $line
-    puts "clock: $line"
+    set summary [arrival_summary [clock_arrivals $clock $corner [dict get $clock_pins $name]]]
+    dict set clock_means $name $corner [lindex $summary 5]
+    clock_line $clock_file $name $corner $summary [format %.3f $slew]
   }
 }
 
@@ -86,12 +52,10 @@ foreach line [split $paths \n] {
 }
 set crossing_pins [dict values $crossing_pins]
 foreach corner {slow fast} {
-  lassign [arrival_summary [clock_arrivals [get_clocks clk] $corner $crossing_pins]] count early late mean
-  set line [format "%-9s %-5s %6d %9.3f %9.3f %9.3f  axil_clk mean %.3f" \
-    "clk from axil_clk" $corner $count $early $late $mean [dict get $clock_means axil_clk $corner]]
-  puts $clock_file $line
-  puts "clock: $line"
+  set summary [arrival_summary [clock_arrivals [get_clocks clk] $corner $crossing_pins]]
+  clock_line $clock_file "clk at axil_clk" $corner $summary
 }
+puts $clock_file [format "Registers of clk fed from axil_clk: %d" [llength $crossing_pins]]
 
 puts $clock_file ""
 foreach corner {slow fast} {
