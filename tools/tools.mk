@@ -29,3 +29,31 @@ $(BUILD)/synth/$(DESIGN).synth.v: $(BUILD)/synth/synth.sha
 .PHONY: tool-versions
 tool-versions:
 	@$(TOOL_VERSIONS)
+
+# ---------------------------------------------------------------------------
+# Equivalence of the routed netlist with the RTL
+# ---------------------------------------------------------------------------
+
+# eqcheck refuses paths through a symbolic link and inputs in its working
+# folder, so it runs in the real build folder with its inputs in in/. Scan
+# is held off, and the scan outputs leave both the reference and a copy of
+# the netlist.
+EQ_DIR     = $(shell realpath -m $(BUILD))/eqcheck
+EQ_LIBS    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+EQ_NETLIST = $(BUILD)/pnr/final.v
+EQ_WALL   ?= 3600
+
+.PHONY: eqcheck
+eqcheck: $(BUILD)/pnr/8_eco.odb
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	cp -r $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(EQ_DIR)/in/
+	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	cd $(EQ_DIR) && $(PYTHON) $(CURDIR)/tools/eqcheck_job.py --netlist $(CURDIR)/$(EQ_NETLIST) --copy in/net.v \
+	  --reference in/ref.v --top $(DESIGN) --lib $(EQ_LIBS) --clock clk axil_clk --constant scan_en=0 \
+	  --remove-port scan_out --hints in/stages in/hints --wall $(EQ_WALL) --threads $(THREADS) --job job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; \
+	  echo "eqcheck exit $$status on $(EQ_NETLIST)"; exit $$status
