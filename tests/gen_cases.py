@@ -5,7 +5,7 @@
 
 import argparse
 import sys
-from collections import namedtuple
+from collections import Counter, namedtuple
 from pathlib import Path
 
 import numpy as np
@@ -244,6 +244,60 @@ def fit_codebook(codes, rng, classes=model.CLASSES, rounds=6):
     return centres
 
 
+def pixel_classes(codes, codebook):
+    """Class of every pixel from its band codes, ties to the lower class."""
+    distances = np.abs(codes[..., None, :] - codebook).sum(axis=-1)
+    return np.argmin(distances, axis=-1)
+
+
+def tied_codebook(codes, offset=0, classes=model.CLASSES, spacing=32):
+    """Pairs of neighbouring classes at one odd distance from a common code.
+
+    Classes offset + 2g and offset + 2g + 1 both lie at the same odd distance
+    from the g-th most common code vector, so the lower class must win. In
+    every band whose code is even and at least 2 the lower entry is one
+    below the code and the upper entry one above it, which makes both odd.
+    Classes without a partner sit at code 63 in every band.
+    """
+    counts = Counter(map(tuple, codes.reshape(-1, BANDS).tolist()))
+    centres = []
+    for vector, _ in counts.most_common():
+        vector = np.array(vector)
+        if all(np.abs(vector - centre).sum() >= spacing for centre in centres):
+            centres.append(vector)
+    pairs = (classes - offset) // 2
+    if len(centres) < pairs:
+        raise ValueError(f"{len(centres)} separate code vectors for {pairs} class pairs")
+
+    # Textures with the most bands in use go to the lowest classes
+    centres = sorted(centres[:pairs], key=lambda centre: -np.count_nonzero(centre))
+
+    codebook = np.full((classes, BANDS), 63)
+    for group, centre in enumerate(centres):
+        lower = centre.copy()
+        upper = centre.copy()
+        even = (centre % 2 == 0) & (centre >= 2)
+        lower[even] -= 1
+        upper[even] += 1
+        if np.count_nonzero(even) % 2 == 0:
+            band = int(np.flatnonzero(~even)[0])
+            step = 1 if centre[band] == 0 else -1
+            lower[band] += step
+            upper[band] += step
+        codebook[offset + 2 * group] = lower
+        codebook[offset + 2 * group + 1] = upper
+    return codebook
+
+
+def class_noise(rng, classes):
+    """Differences whose spread grows with the class, every third one near full scale."""
+    loud = classes % 3 == 0
+    magnitude = rng.integers(800, 1025, classes.shape) * rng.choice([-1, 1], classes.shape)
+    quiet = rng.normal(0, 1, classes.shape) * (3.0 * (classes + 1))
+    difference = np.where(loud, magnitude, np.rint(quiet))
+    return np.clip(difference, -1024, 1023).astype(int)
+
+
 def random_settings(rng, classes=model.CLASSES, ceilings=(0xFFFFF,)):
     return [(int(rng.choice(ceilings)), int(rng.integers(0x20, 0xC0)), 2 + class_id % 4)
             for class_id in range(classes)]
@@ -292,6 +346,15 @@ def case_same_class_runs():
     settings = random_settings(rng, ceilings=(100, 400, 900, 3000, 0xFFFFF))
 
     events = codebook_writes(codebook) + setting_writes(settings)
+    events += swath_beats(reference, difference)
+    events += flush() + variance_reads()
+
+    # Noise by class without clipping, every third class near full scale, so
+    # that large and small variances meet in the pre-read. The binary noise
+    # block gives band sums beyond 16 bits.
+    reference[:, 200:264] = 1023 * rng.integers(0, 2, (8, 64))
+    difference = class_noise(rng, pixel_classes(swath_codes(reference), codebook))
+    events += setting_writes(random_settings(rng))
     events += swath_beats(reference, difference)
     events += flush() + variance_reads()
     return events
@@ -365,6 +428,19 @@ def case_realign():
     for line in (12, 13, 14):
         events += line_beats(reference[line], difference[line])
     events += flush() + status_check() + variance_reads(range(0, 24, 3))
+
+    # TUSER and TLAST together at column 50
+    events += swath_beats(reference, difference, 0, 4)
+    events += line_beats(reference[4], difference[4], last=49, tlast=False)
+    events += [("beat", int(reference[5, 0]), int(difference[5, 0]), 1, 1)]
+    events += status_check()
+
+    # FLUSH while the line before a TUSER at column 60 is being filled
+    for line in (6, 7, 8):
+        events += line_beats(reference[line], difference[line])
+    events += line_beats(reference[9], difference[9], last=59, tlast=False)
+    events += [("beat", int(reference[10, 0]), int(difference[10, 0]), 0, 1)]
+    events += flush() + status_check()
     return events
 
 
@@ -405,6 +481,15 @@ def case_config():
     events += [("write", model.ADDR_CONTROL, model.CONTROL_CLEAR_ALL)] + variance_reads()
     events += swath_beats(reference, difference, 8, 5)
     events += flush() + variance_reads() + [("read", model.ADDR_STATUS)]
+
+    # Ties between neighbouring classes, paired from class 0 and then from
+    # class 1, so that ties are settled at every level of the minimum tree
+    codes = swath_codes(reference[8:])
+    for offset in (0, 1):
+        events += codebook_writes(tied_codebook(codes, offset))
+        events += swath_beats(reference, difference, 8)
+        events += flush()
+    events += variance_reads()
     return events
 
 

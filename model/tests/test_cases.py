@@ -5,6 +5,7 @@
 import collections
 import shutil
 
+import numpy as np
 import pytest
 
 import gen_cases
@@ -78,16 +79,66 @@ def test_workload_uses_most_classes(played):
     assert any(result.flag for result in segmenter.results)
 
 
+def model_before(events, index):
+    """The model after every event ahead of events[index]."""
+    return model.run([event for event in events[:index] if event[0] != "drain"])
+
+
+def scan_reference(events, first, last):
+    """Reference lines of the beats in events[first:last], one line per 512 beats."""
+    pixels = [event[1] for event in events[first:last] if event[0] == "beat"]
+    return np.array(pixels).reshape(-1, model.LINE_PIXELS)
+
+
 def test_same_class_runs_cover_lengths_shifts_and_clipping(played):
-    _, _, segmenter = played["same_class_runs"]
+    _, events, segmenter = played["same_class_runs"]
     results = segmenter.results
     runs = collections.Counter(gen_cases.class_runs(results))
     assert all(runs[length] for length in range(1, 17))
 
-    shifts = {segmenter.shift_code[result.class_id] + 2 for result in results}
-    clipped = {segmenter.shift_code[result.class_id] + 2 for result in results
-               if result.sq > segmenter.ceiling[result.class_id]}
+    # The first scan clips, with the settings that it was played with
+    first = model_before(events, events.index(("flush",)))
+    scan = results[:8 * model.LINE_PIXELS]
+    shifts = {first.shift_code[result.class_id] + 2 for result in scan}
+    clipped = {first.shift_code[result.class_id] + 2 for result in scan
+               if result.sq > first.ceiling[result.class_id]}
     assert shifts == clipped == {2, 3, 4, 5}
+
+
+def test_same_class_runs_meet_full_scale_variances(played):
+    _, events, segmenter = played["same_class_runs"]
+    scan = segmenter.results[8 * model.LINE_PIXELS:]
+
+    # Every third class passes bit 23 of the variance, and quieter classes
+    # are read between its pixels
+    loud = [index for index, result in enumerate(scan) if result.variance >> 19]
+    assert {scan[index].class_id % 3 for index in loud} == {0}
+    assert {scan[index].class_id for index in loud} >= {0, 12, 15, 24}
+    assert sum(not result.variance >> 19 for result in scan[loud[0]:]) > 1000
+
+    # The binary noise block gives band sums beyond 16 bits
+    flushes = [index for index, event in enumerate(events) if event == ("flush",)]
+    reference = scan_reference(events, flushes[0], flushes[1])
+    sums = [model.band_sums(model.window(reference, row, column))
+            for row in range(len(reference)) for column in range(200, 264)]
+    assert np.max(sums) >= 1 << 16
+
+
+def test_config_ties_between_neighbouring_classes(played):
+    _, events, _ = played["config"]
+    flushes = [index for index, event in enumerate(events) if event == ("flush",)]
+
+    # The last two scans use tied codebooks paired from class 0 and class 1
+    for offset, (start, end) in zip((0, 1), zip(flushes[-3:-1], flushes[-2:])):
+        first_beat = next(index for index in range(start, end) if events[index][0] == "beat")
+        codebook = model_before(events, first_beat).codebook
+        reference = scan_reference(events, start, end)
+        codes = gen_cases.swath_codes(reference).reshape(-1, model.BANDS)
+        distances = np.abs(codes[:, None, :] - codebook[None]).sum(axis=2)
+        nearest = distances.min(axis=1)
+        for lower in range(offset, model.CLASSES - 1, 2):
+            tied = (distances[:, lower] == nearest) & (distances[:, lower + 1] == nearest)
+            assert np.any(tied & (nearest % 2 == 1)), f"classes {lower} and {lower + 1} never tie"
 
 
 def test_edges_status(played):
@@ -107,6 +158,8 @@ def test_realign_status(played):
         model.TUSER_MISPLACED, 0,
         0, 0,
         model.BEATS_DROPPED | model.EARLY_TLAST, 0,
+        model.TUSER_MISPLACED | model.EARLY_TLAST, 0,
+        model.TUSER_MISPLACED | model.SHORT_SWATH, 0,
     ]
 
 
