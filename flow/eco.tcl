@@ -64,6 +64,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $limit_misses == 0} {
   puts "eco: nothing misses, the routed database stays as it is"
   file copy -force $build_dir/final.odb $build_dir/8_eco.odb
   file copy -force $build_dir/final.def $build_dir/8_eco.def
+  file mtime $build_dir/8_eco.odb [clock seconds]
   exit
 }
 

@@ -127,3 +127,14 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/8_eco.odb scripts/merge_gds.py
 	  --out $(PNR_DIR)/final.partial.gds > $(PNR_DIR)/gds.log 2>&1 || { tail -5 $(PNR_DIR)/gds.log; exit 1; }
 	@mv $(PNR_DIR)/final.partial.gds $@
 	@tail -1 $(PNR_DIR)/gds.log
+
+# ---------------------------------------------------------------------------
+# Route check
+# ---------------------------------------------------------------------------
+
+# Fails on a fault of the routed design that signoff/pending does not list.
+check-route: $(PNR_DIR)/8_eco.odb
+	$(PNR) scripts/route_checks.tcl > $(PNR_DIR)/route_checks.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/route_checks.log; exit 1; }
+	$(PYTHON) scripts/check_route.py --report $(PNR_DIR)/reports/route_checks.txt \
+	  --log $(PNR_DIR)/route_checks.log --pending signoff/pending
