@@ -138,3 +138,15 @@ check-route: $(PNR_DIR)/8_eco.odb
 	  || { tail -20 $(PNR_DIR)/route_checks.log; exit 1; }
 	$(PYTHON) scripts/check_route.py --report $(PNR_DIR)/reports/route_checks.txt \
 	  --log $(PNR_DIR)/route_checks.log --pending signoff/pending
+
+VIEW_DIR = $(PNR_DIR)/views
+
+views: $(VIEW_DIR)/$(DESIGN)_slow.lib $(VIEW_DIR)/$(DESIGN)_fast.lib
+
+$(VIEW_DIR)/$(DESIGN).views.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v "^set_driving_cell" $< > $@
+
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(PNR_DIR)/8_eco.odb $(VIEW_DIR)/$(DESIGN).views.sdc flow/views.tcl
+	VIEW_CORNER=$* $(PNR) flow/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 \
+	  || { tail -20 $(VIEW_DIR)/views_$*.log; exit 1; }
