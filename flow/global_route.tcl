@@ -43,7 +43,7 @@ source scripts/timing_report.tcl
 # ---------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $max_displacement

@@ -157,6 +157,11 @@ set route_adjustments {
   Metal5    0.00
 }
 set congestion_rounds   100
+
+# Sign-off extracts the slow corner with 12% more capacitance than the
+# flow's nominal rules, so load and slew repairs keep 15% in hand.
+set cap_margin          15
+set slew_margin         15
 set antenna_diode       sg13g2_antennanp
 set antenna_margin      10
 set route_iterations    64

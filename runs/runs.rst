@@ -8,8 +8,10 @@ Run Table
 
 Each row is one run of the flow at full size, with the stage it reached.
 Timing is at the slow corner with 5% OCV; before the clock tree it uses
-ideal clocks and placement parasitics. A dash marks a figure that the stage
-does not give.
+ideal clocks and placement parasitics. Routed runs use the flow's own
+extraction, and their hold figure is the worst hold slack at the fast corner.
+Overflow is the global router's, in tracks. A dash marks a figure that the
+stage does not give.
 
 .. table:: Runs
 
@@ -19,4 +21,6 @@ does not give.
    00   ad66ce1                 synthesis  \-        \-        \-        \-        \-     1,585,309   00_trial_synthesis.rst
    01   a6fc2bf                 placement  -0.22     -2.58     \-        \-        \-     \-          01_first_placement.rst
    02   test pins held low      placement  +0.33     0.00      \-        \-        \-     1,788,251   02_scan_enable_case.rst
+   03   first route             route      +0.054    0.00      +0.070    186       0      1,855,629   03_first_route.rst
+   04   balanced clock trees    route      +0.111    0.00      +0.085    2         0      1,860,147   04_balanced_clock_trees.rst
    ===  ======================  =========  ========  ========  ========  ========  =====  ==========  ===============================
