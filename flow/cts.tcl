@@ -24,8 +24,8 @@ estimate_parasitics -placement
 # Clock trees
 # ---------------------------------------------------------------------------
 
-# Both trees start at their pins on the south edge. axil_clk reaches only
-# the slave, and its tree waits for clk where the two meet.
+# Both trees start at their pins on the south edge, and axil_clk reaches
+# only the slave.
 clock_tree_synthesis \
   -sink_clustering_size         $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
@@ -62,7 +62,8 @@ foreach cell $balance_cells {
       -buffer_name axil_clk_balance -net_name axil_clk_balance]
     estimate_parasitics -placement
     set next [expr {$core_mean - [mean_arrival axil_clk slow]}]
-    if {$next < 0 && (!$finest || -$next > $gap)} {
+    # remove_buffers with no instance strips every buffer, the trees too.
+    if {$next < 0 && (!$finest || -$next > $gap) && $added ne ""} {
       remove_buffers [list $added]
       estimate_parasitics -placement
       break

@@ -58,7 +58,6 @@ repair_antennas $antenna_diode -ratio_margin $antenna_margin
 check_placement
 check_antennas -report_file $build_dir/reports/6_global_route.antenna.rpt
 
-write_guides $build_dir/6_global_route.guide
 write_db $build_dir/6_global_route.odb
 write_def $build_dir/6_global_route.def
 
