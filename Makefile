@@ -39,6 +39,10 @@ bench-signoff:
 early: $(BUILD)/pnr/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/4_place.def -j $(THREADS)
 
+# Full sign-off from a clean checkout: layout to GDS, views, own checks
+signoff: gds views checks check-floorplan check-route eqcheck
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
 # Layout picture for the README, from the latest stage's DEF
 PICTURE_DEF ?= $(BUILD)/pnr/4_place.def
 
@@ -47,7 +51,8 @@ picture:
 	  openroad -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
 
 # Continuous integration
-ci: model-test bench-signoff xcheck xcheck-fault check-floorplan-cases place check-floorplan early scan-sim scan-sim-fault
+ci: model-test bench-signoff xcheck xcheck-fault check-floorplan-cases place check-floorplan early scan-sim scan-sim-fault \
+    eco check-route eqcheck
 
 clean:
 	rm -rf $(BUILD)/*
