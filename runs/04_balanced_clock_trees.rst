@@ -70,11 +70,29 @@ one. The loop runs from ``u_noise_tracker/loop_variance[3]`` to
 ``make check-route`` passes all eight checks, and ``make eqcheck`` proves
 the routed netlist equal to the RTL with ``scan_en`` held at 0.
 
+Sign-off's own extraction and timing (``--only slack,electrical``) passed
+both groups on this layout. The table below gives its worst slacks in the
+function mode.
+
+.. table:: Sign-off slack, function mode, run 04
+
+   ==================  ==========  =========
+   Corner              Setup (ns)  Hold (ns)
+   ==================  ==========  =========
+   slow (1.08 V)       +0.239      +0.317
+   typical (1.20 V)    +1.430      +0.191
+   fast (1.32 V)       +1.956      +0.104
+   ==================  ==========  =========
+
+The SRAM output that failed in run 03 now drives 60.2 fF of its 64 fF.
+
 4 Not checked
 =============
 
 The two tracks of overflow sit at the mouth of the channel between the
 third and fourth SRAM columns near (504, 994). Both edges have free tracks
 and detailed routing is clean there, but the router's estimate is not
-zero. Sign-off has not yet run on this layout, so its setup margin under
-the wider capacitance of its slow corner is not known.
+zero. A placement blockage of 40% density beside the top SRAM of that
+column moved the crowding 150 um south (5 tracks), and that layout routed
+with -0.816 ns of setup in the line buffers, so it was not kept. DRC and LVS of this layout were
+left to the full sign-off run.
