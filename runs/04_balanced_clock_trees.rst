@@ -86,6 +86,12 @@ function mode.
 
 The SRAM output that failed in run 03 now drives 60.2 fF of its 64 fF.
 
+The ECO stage read sign-off's parasitics of both corners, found nothing
+missing (setup +0.046 ns by the flow's timer) and left the database as it
+was. Its repair path was run once on a copy, with the trigger raised to
+0.3 ns of setup: it repaired 40 ends, rerouted the touched nets in 28 s with
+no router violation and no antenna fault, and ended at +0.299 ns of setup.
+
 4 Not checked
 =============
 
