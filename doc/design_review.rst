@@ -12,67 +12,80 @@ Design Review of the Plan
 The plan was read against the requirements before design work by readers
 who had no part in it, and a second reading added cases C1 and C2. Each row
 gives the failing case, its severity, the fix taken into the specification,
-and the testbench run or flow run that covers it.
+the testbench run or flow run that covers it, and the result on the frozen
+RTL. Bench results are from the sign-off command's bench check, whose runs
+all pass.
 
 .. list-table:: Review findings
    :header-rows: 1
-   :widths: 5 35 8 30 22
+   :widths: 5 30 7 25 18 15
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - R1
      - Line L overwrites difference word j+1 at (L, 2j+3) while d(L-3, 2j+2) is needed at (L, 2j+5), so one held pair loses every difference.
      - medium
      - A queue of three difference pairs.
      - bench runs ``workload`` and ``edges`` (bit-exact squared difference of every result)
+     - pass: both runs in the sign-off bench check
    * - R2
      - A FIFO and credit count sized without the pipeline latency give about 0.44 pixels per cycle.
      - medium
      - Only triggering beats take a credit, and ``D = 32`` is at least ``P + 2``.
      - bench run ``workload`` (``FIGURE pixels_per_kcycle``) and run ``gaps``
+     - pass: 1000 pixels per kcycle, and ``gaps`` loses no beat under back-pressure
    * - R3
      - A variance clear is lost when a same-class pixel sits in the pre-read stage (class 3 at 1600 is cleared, then rewritten to 1400).
      - high
      - Forward only from the previous cycle's loop stage, and apply every clear to the register file, the forwarded value and the pre-read value.
      - bench run ``config``
+     - pass: about 140 clears and reads meet the stream in ``config``
    * - R4
      - The slave accepts transfers for up to 25 ns after the core enters reset.
      - medium
      - The slave's view of the core reset asserts asynchronously and releases through two flops.
      - bench run ``resets`` (AW/W at the first ``axil_clk`` edge after ``rst_n`` falls)
+     - pass
    * - R5
      - One domain's asynchronous reset corrupts a flop that the running domain samples.
      - medium
      - Crossing flops take their own domain's synchronized reset as a synchronous clear.
      - bench run ``resets``, four-state reset simulation
+     - pass, and the four-state reset check passes
    * - R6
      - After a mid-line reset or FLUSH the block never realigns (TLAST lands at column 210 from then on).
      - medium
      - TLAST and TUSER realign the counters, short lines are completed, beats are dropped until TUSER.
      - bench run ``realign``
+     - pass
    * - R7
      - The transform region starts at about 82% density with 80 um pin channels.
      - high
      - Pin channels of 40 to 60 um, logic beside the two-SRAM columns, regions sized at no more than 70% local density.
      - floorplan check script at placement, global-route overflow
+     - starting densities 51, 70, 70 and 47%; global route leaves 2 tracks of overflow at one SRAM channel mouth (run 04), detailed routing is clean
    * - R8
      - Two carry-propagate adders in series leave the loop 0.07 ns short before wires.
      - high
      - The one-adder form for each k in parallel, selected after the adders.
      - placed and signed-off loop slack by name, bench run ``same_class_runs``
+     - loop slack +1.025 ns after routing (run 04); ``same_class_runs`` passes
    * - C1
      - A synchronous clear driven by an asynchronously asserted reset reaches the crossing flops at different times, so valid captures 1 while address bits capture 0.
      - medium
      - The crossing flops' clear also asserts through two flops of its own clock, and the minimum reset length covers it.
      - bench run ``resets``
+     - pass: the AXI4-Lite reset is swept over every cycle of a write
    * - C2
      - FLUSH after an early TLAST at column 99 stops at column 99, so results 100 to 511 and the line's TLAST never leave.
      - medium
      - FLUSH first completes the partial line, then injects past-end beats until the last line's column 511 result is triggered.
      - bench run ``edges``, model test of FLUSH after an early TLAST
+     - pass
 
 2 Minor findings
 ================

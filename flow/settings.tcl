@@ -30,13 +30,13 @@ set dont_use        {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# Outline: width over height, and the starting utilization that sizes it.
-# Once frozen, die_area and core_area hold the numbers and the sizing is
-# skipped.
+# Outline: width over height, and the starting utilization that sized it.
+# Frozen at RTL freeze from the 62% sizing of the frozen netlist (run 01),
+# so the sizing is skipped.
 set aspect_ratio        1.6
 set target_utilization  0.62
-set die_area            {}
-set core_area           {}
+set die_area            {0 0 2148.48 1341.90}
+set core_area           {10.08 11.34 2138.40 1330.56}
 set core_margin         {10.08 11.34}
 set site                CoreSite
 
