@@ -44,8 +44,8 @@ EQ_LIBS    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_s
 EQ_NETLIST = $(BUILD)/pnr/final.v
 EQ_WALL   ?= 3600
 
-.PHONY: eqcheck
-eqcheck: $(BUILD)/pnr/8_eco.odb
+.PHONY: equivalence
+equivalence: $(BUILD)/pnr/8_eco.odb
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	cp -r $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(EQ_DIR)/in/
