@@ -40,7 +40,7 @@ early: $(BUILD)/pnr/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/4_place.def -j $(THREADS)
 
 # Full sign-off from a clean checkout: layout to GDS, views, own checks
-signoff: gds views checks check-floorplan check-route eqcheck
+signoff: gds views checks check-floorplan check-route equivalence
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 # Layout picture for the README, from the latest stage's DEF
@@ -52,7 +52,7 @@ picture:
 
 # Continuous integration
 ci: model-test bench-signoff xcheck xcheck-fault check-floorplan-cases place check-floorplan early scan-sim scan-sim-fault \
-    eco check-route eqcheck
+    eco check-route equivalence
 
 clean:
 	rm -rf $(BUILD)/*

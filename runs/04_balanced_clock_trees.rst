@@ -67,7 +67,7 @@ now lies 0.09 ns after ``clk`` at the slow corner and 0.06 ns at the fast
 one. The loop runs from ``u_noise_tracker/loop_variance[3]`` to
 ``loop_variance[22]``.
 
-``make check-route`` passes all eight checks, and ``make eqcheck`` proves
+``make check-route`` passes all eight checks, and ``make equivalence`` proves
 the routed netlist equal to the RTL with ``scan_en`` held at 0.
 
 Sign-off's own extraction and timing (``--only slack,electrical``) passed
