@@ -23,4 +23,5 @@ stage does not give.
    02   test pins held low      placement  +0.33     0.00      \-        \-        \-     1,788,251   02_scan_enable_case.rst
    03   first route             route      +0.054    0.00      +0.070    186       0      1,855,629   03_first_route.rst
    04   balanced clock trees    route      +0.111    0.00      +0.085    2         0      1,860,147   04_balanced_clock_trees.rst
+   05   5e2361d, layout 04      sign-off   +0.238    0.00      +0.104    2         0      1,365,260   05_signoff.rst
    ===  ======================  =========  ========  ========  ========  ========  =====  ==========  ===============================
