@@ -353,8 +353,9 @@ The macro is a 1.6:1 rectangle, long east to west along the pixel flow.
 Its core is sized for a starting utilization of 62%, counted as the area of
 the standard cells after synthesis and scan replacement, before placement
 buffering and repair, plus the ten SRAMs, over the core area. Run 01 gives
-the figures below for ``CLASSES = 26``. The outline is fixed at RTL freeze;
-until then the floorplan stage sizes it from the netlist.
+the figures below for ``CLASSES = 26``. The RTL was frozen at commit
+7f2c133, and the outline below is fixed in the floorplan settings from
+then on.
 
 .. table:: Outline derivation (run 01)
 
