@@ -43,11 +43,13 @@ early: $(BUILD)/pnr/4_place.odb
 signoff: gds views checks check-floorplan check-route equivalence
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
-# Layout picture for the README, from the latest stage's DEF
+# Layout pictures for the README, coloured by unit, from the latest stage's
+# DEF. A small copy is written beside PICTURE with _small in its name.
 PICTURE_DEF ?= $(BUILD)/pnr/4_place.def
+PICTURE     ?= runs/layout.png
 
 picture:
-	QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DEF) PICTURE=runs/layout.png \
+	QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DEF) PICTURE=$(PICTURE) \
 	  openroad -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
 
 # Continuous integration
