@@ -128,6 +128,55 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/8_eco.odb scripts/merge_gds.py
 	@mv $(PNR_DIR)/final.partial.gds $@
 	@tail -1 $(PNR_DIR)/gds.log
 
+# Views of a copy of the layout: make views VIEW_LAYOUT=FOLDER VIEW_DIR=FOLDER
+VIEW_LAYOUT = $(PNR_DIR)
+VIEW_DIR    = $(PNR_DIR)/views
+VIEW_WORK   = $(VIEW_DIR)/work
+VIEW_BASE   = $(VIEW_DIR)/$(DESIGN)
+VIEW_RUN    = VIEW_LAYOUT=$(VIEW_LAYOUT) VIEW_DIR=$(VIEW_DIR) $(PNR) flow/views.tcl
+
+views: $(addprefix $(VIEW_BASE),.gds .lef .v _slow.lib _fast.lib _slow.spef _typ.spef _fast.spef _func.sdc _shift.sdc)
+
+# The routed stage writes these beside its database.
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.v: $(PNR_DIR)/8_eco.odb ;
+
+$(VIEW_BASE).gds: $(VIEW_LAYOUT)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_BASE).v: $(VIEW_LAYOUT)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_BASE).lef $(VIEW_BASE)_typ.spef &: $(VIEW_LAYOUT)/final.odb flow/views.tcl
+	@mkdir -p $(VIEW_WORK)
+	VIEW_STEP=extract $(VIEW_RUN) > $(VIEW_WORK)/extract.log 2>&1 \
+	  || { tail -20 $(VIEW_WORK)/extract.log; exit 1; }
+
+# Slow and fast RC: the typical extraction with 12% more and 12% less
+# capacitance, the spread that sign-off takes for the kit's nominal rules
+CAP_SCALE_slow = 1.12
+CAP_SCALE_fast = 0.88
+
+$(VIEW_BASE)_slow.spef $(VIEW_BASE)_fast.spef: $(VIEW_BASE)_%.spef: $(VIEW_BASE)_typ.spef
+	awk -v scale=$(CAP_SCALE_$*) '!done && /^\*C_UNIT / {$$2 *= scale; done = 1} {print}' $< > $@.partial
+	@grep -q "^\*C_UNIT $(CAP_SCALE_$*) " $@.partial || { echo "views: no C_UNIT scaled in $@"; exit 1; }
+	@mv $@.partial $@
+
+# Liberty from the function constraints without set_driving_cell
+$(VIEW_WORK)/model.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v "^set_driving_cell" $< > $@
+
+$(VIEW_BASE)_%.lib: $(VIEW_LAYOUT)/final.odb $(VIEW_BASE)_%.spef $(VIEW_WORK)/model.sdc flow/views.tcl
+	VIEW_STEP=liberty VIEW_CORNER=$* VIEW_SDC=$(VIEW_WORK)/model.sdc $(VIEW_RUN) > $(VIEW_WORK)/liberty_$*.log 2>&1 \
+	  || { tail -20 $(VIEW_WORK)/liberty_$*.log; exit 1; }
+
+$(VIEW_BASE)_%.sdc: constraints/$(DESIGN).%.sdc $(VIEW_LAYOUT)/final.odb $(addprefix $(VIEW_BASE),_slow.spef _typ.spef _fast.spef) \
+                    flow/views.tcl
+	VIEW_STEP=constraints VIEW_MODE=$* VIEW_SDC=$< $(VIEW_RUN) > $(VIEW_WORK)/constraints_$*.log 2>&1 \
+	  || { tail -20 $(VIEW_WORK)/constraints_$*.log; exit 1; }
+
 # ---------------------------------------------------------------------------
 # Route check
 # ---------------------------------------------------------------------------
@@ -138,15 +187,3 @@ check-route: $(PNR_DIR)/8_eco.odb
 	  || { tail -20 $(PNR_DIR)/route_checks.log; exit 1; }
 	$(PYTHON) scripts/check_route.py --report $(PNR_DIR)/reports/route_checks.txt \
 	  --log $(PNR_DIR)/route_checks.log --pending signoff/pending
-
-VIEW_DIR = $(PNR_DIR)/views
-
-views: $(VIEW_DIR)/$(DESIGN)_slow.lib $(VIEW_DIR)/$(DESIGN)_fast.lib
-
-$(VIEW_DIR)/$(DESIGN).views.sdc: $(SDC_FUNC)
-	@mkdir -p $(@D)
-	grep -v "^set_driving_cell" $< > $@
-
-$(VIEW_DIR)/$(DESIGN)_%.lib: $(PNR_DIR)/8_eco.odb $(VIEW_DIR)/$(DESIGN).views.sdc flow/views.tcl
-	VIEW_CORNER=$* $(PNR) flow/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 \
-	  || { tail -20 $(VIEW_DIR)/views_$*.log; exit 1; }
