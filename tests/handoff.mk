@@ -15,7 +15,7 @@ endif
 
 HANDOFF_DIR = $(BUILD)/handoff
 
-.PHONY: loop-check loop-check-fault
+.PHONY: loop-check loop-check-fault views-check views-check-fault
 
 # ---------------------------------------------------------------------------
 # Loop check
@@ -60,3 +60,64 @@ loop-check-fault: $(LOOP_LAYOUT)/final.odb $(LOOP_SPEF)
 	  echo "loop-check-fault: FAIL, the check failed for another reason"; exit 1; \
 	fi
 	@echo "loop-check-fault: PASS, the loop check fails on $(LOOP_FAULT_SDC)"
+
+# ---------------------------------------------------------------------------
+# Views check
+# ---------------------------------------------------------------------------
+
+VIEW_DIR        ?= $(BUILD)/pnr/views
+SIGNOFF_CONFIG  ?= signoff/$(DESIGN).toml
+VIEWS_BASE       = $(VIEW_DIR)/$(DESIGN)
+VIEWS_FILES      = $(addprefix $(VIEWS_BASE),.lef .v _slow.lib _fast.lib _func.sdc)
+VIEWS_FAULT_DIR  = $(HANDOFF_DIR)/views_fault
+VIEWS_FAULT_PIN  = s_axis_tvalid
+
+# Ports that sign-off's configuration lists as unread inputs or constant
+# outputs have no arc in the models.
+allowed = $(shell $(PYTHON) -c 'import sys, tomllib; \
+  print(" ".join(name for entry in tomllib.load(open(sys.argv[1], "rb")).get("allow", []) \
+                 if entry["what"] == sys.argv[2] for name in entry["names"]))' $(SIGNOFF_CONFIG) $(1))
+
+# Runs the check at both corners, with slow Liberty $(1), into folder $(2)
+define views_run
+	@mkdir -p $(2)
+	@rm -f $(2)/views_check_*.rpt $(2)/views_check_*.status
+	@for corner in slow fast; do \
+	  if [ $$corner = slow ]; then lib=$(1); else lib=$(VIEWS_BASE)_fast.lib; fi; \
+	  VIEWS_OUT=$(2) VIEWS_CORNER=$$corner VIEWS_LIB=$$lib VIEWS_LEF=$(VIEWS_BASE).lef \
+	    VIEWS_NETLIST=$(VIEWS_BASE).v VIEWS_SDC=$(VIEWS_BASE)_func.sdc \
+	    VIEWS_UNREAD="$(call allowed,unread_input)" VIEWS_CONSTANT="$(call allowed,constant_output)" \
+	    $(PNR) scripts/views_check.tcl > $(2)/views_check_$$corner.log 2>&1; \
+	  echo $$? > $(2)/views_check_$$corner.status; \
+	done
+endef
+
+# Passes where both corners pass
+views_passed = [ "$$(cat $(1)/views_check_slow.status)" = 0 ] && [ "$$(cat $(1)/views_check_fast.status)" = 0 ] \
+  && grep -q "^VIEWS PASS slow" $(1)/views_check_slow.rpt && grep -q "^VIEWS PASS fast" $(1)/views_check_fast.rpt
+
+views-check: $(VIEWS_FILES)
+	$(call views_run,$(VIEWS_BASE)_slow.lib,$(HANDOFF_DIR))
+	@for corner in slow fast; do \
+	  cat $(HANDOFF_DIR)/views_check_$$corner.rpt 2>/dev/null || tail -20 $(HANDOFF_DIR)/views_check_$$corner.log; \
+	done
+	@$(call views_passed,$(HANDOFF_DIR)) || { echo "views-check: FAIL (logs in $(HANDOFF_DIR))"; exit 1; }
+
+# The check must fail on a copy of the slow model whose setup arc of one
+# input is removed, and for that reason alone.
+views-check-fault: $(VIEWS_FILES)
+	@mkdir -p $(VIEWS_FAULT_DIR)
+	awk -v pin=$(VIEWS_FAULT_PIN) -v type=setup_rising -f tests/views/drop_arc.awk $(VIEWS_BASE)_slow.lib \
+	  > $(VIEWS_FAULT_DIR)/$(DESIGN)_slow.lib
+	@! cmp -s $(VIEWS_BASE)_slow.lib $(VIEWS_FAULT_DIR)/$(DESIGN)_slow.lib \
+	  || { echo "views-check-fault: FAIL, no arc of $(VIEWS_FAULT_PIN) was removed"; exit 1; }
+	$(call views_run,$(VIEWS_FAULT_DIR)/$(DESIGN)_slow.lib,$(VIEWS_FAULT_DIR))
+	@if $(call views_passed,$(VIEWS_FAULT_DIR)); then \
+	  echo "views-check-fault: FAIL, the check passed without the setup arc of $(VIEWS_FAULT_PIN)"; exit 1; \
+	fi
+	@grep "^MISS" $(VIEWS_FAULT_DIR)/views_check_*.rpt || { tail -20 $(VIEWS_FAULT_DIR)/views_check_*.log; \
+	  echo "views-check-fault: FAIL, the check ended without a miss"; exit 1; }
+	@if cat $(VIEWS_FAULT_DIR)/views_check_*.rpt | grep "^MISS" | grep -qvx "MISS corner slow: $(VIEWS_FAULT_PIN) has no setup arc (late)"; then \
+	  echo "views-check-fault: FAIL, the check failed for another reason"; exit 1; \
+	fi
+	@echo "views-check-fault: PASS, the views check fails without the setup arc of $(VIEWS_FAULT_PIN)"
