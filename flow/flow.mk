@@ -25,8 +25,9 @@ SETTINGS      = flow/settings.tcl
 # A stamp holds the sha256 of a stage's inputs and is rewritten only when
 # they change, so a stage reruns on new content and never on a new date.
 # Settings count by section: the design and kit, and the stage's own.
+# A section of two words is named with an underscore (Power_grid).
 settings_section = awk '/^\# -+$$/ {rule = 1; next} rule && /^\# / {title = substr($$0, 3)} {rule = 0} \
-                   title == "Design and kit" || title == "$(1)"' $(SETTINGS)
+                   title == "Design and kit" || title == "$(subst _, ,$(1))"' $(SETTINGS)
 
 define stamp
 	@mkdir -p $(@D)
@@ -61,7 +62,7 @@ $(PNR_DIR)/2_scan_replace.sha: $(PNR_DIR)/1_floorplan.odb FORCE
 	$(call stamp,$(PNR_DIR)/1_floorplan.def flow/scan_replace.tcl,Scan)
 
 $(PNR_DIR)/3_power_grid.sha: $(PNR_DIR)/2_scan_replace.odb FORCE
-	$(call stamp,$(PNR_DIR)/2_scan_replace.def flow/power_grid.tcl,Power grid)
+	$(call stamp,$(PNR_DIR)/2_scan_replace.def flow/power_grid.tcl,Power_grid)
 
 $(PNR_DIR)/4_place.sha: $(PNR_DIR)/3_power_grid.odb FORCE
 	$(call stamp,$(PNR_DIR)/3_power_grid.def $(SDC_FUNC) flow/place.tcl flow/scan_stitch.tcl,Placement Scan)
