@@ -29,6 +29,7 @@ EVENT_DIGITS  = 12
 RESULT_DIGITS = 13
 READ_DIGITS   = 8
 COUNT_DIGITS  = 8
+CODES_DIGITS  = 18
 
 
 def encode(event):
@@ -101,9 +102,28 @@ def read_case(name, folder=CASE_DIR):
     return Case(events, results, reads)
 
 
-def simulate(events):
+class CodeRecorder(model.Segmenter):
+    """The model, keeping also the band codes of each result's pixel."""
+
+    def reset(self):
+        super().reset()
+        self.codes = getattr(self, "codes", [])
+
+    def _result(self, pixel):
+        line, column = divmod(pixel, LINE_PIXELS)
+        first, count = self.swaths[self.swath_of_line[line]]
+        block = model.window(self.reference[first:first + count], line - first, column)
+        self.codes.append(model.band_codes(block))
+        super()._result(pixel)
+
+
+def pack_codes(codes):
+    return sum(int(code) << 6 * band for band, code in enumerate(codes))
+
+
+def simulate(events, segmenter_class=model.Segmenter):
     """Run the model, filling in each drain with the results expected by then."""
-    segmenter = model.Segmenter()
+    segmenter = segmenter_class()
     filled = []
     for event in events:
         if event[0] == "drain":
@@ -115,13 +135,16 @@ def simulate(events):
 
 
 def write_case(name, events, folder=CASE_DIR):
-    events, segmenter = simulate(events)
+    codes = name in WITH_CODES
+    events, segmenter = simulate(events, CodeRecorder if codes else model.Segmenter)
     words = [result.word for result in segmenter.results]
     write_hex(folder / f"{name}.in.hex", [encode(event) for event in events], EVENT_DIGITS)
     write_hex(folder / f"{name}.out.hex", words, RESULT_DIGITS)
     write_hex(folder / f"{name}.rd.hex", segmenter.reads, READ_DIGITS)
     write_hex(folder / f"{name}.len.hex", [len(events), len(words), len(segmenter.reads)],
               COUNT_DIGITS)
+    if codes:
+        write_hex(folder / f"{name}.codes.hex", map(pack_codes, segmenter.codes), CODES_DIGITS)
     return segmenter
 
 
@@ -525,6 +548,24 @@ def case_reset():
     return events
 
 
+def case_codebook():
+    # Two swaths whose codebook the testbench rewrites word by word while the
+    # pixels stream, so it needs the band codes of every result
+    rng = np.random.default_rng(707)
+    reference = textured_image(rng, 10)
+    difference = difference_image(rng, 10)
+    swaths = [(0, 5), (5, 5)]
+    codes = np.concatenate([swath_codes(reference[first:first + count])
+                            for first, count in swaths], axis=0)
+    codebook = fit_codebook(codes, rng)
+
+    events = codebook_writes(codebook) + setting_writes(random_settings(rng))
+    for first, count in swaths:
+        events += swath_beats(reference, difference, first, count)
+    events += flush() + variance_reads()
+    return events
+
+
 CASES = {
     "workload":        case_workload,
     "same_class_runs": case_same_class_runs,
@@ -532,7 +573,11 @@ CASES = {
     "realign":         case_realign,
     "config":          case_config,
     "reset":           case_reset,
+    "codebook":        case_codebook,
 }
+
+# Cases that also carry the band codes of every result
+WITH_CODES = {"codebook"}
 
 
 def main():
