@@ -17,20 +17,27 @@ read_sdc $sdc_func
 source $platform/setRC.tcl
 
 set_dont_use $dont_use
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
 # Clock trees
 # ---------------------------------------------------------------------------
 
-# Both trees start at their pins on the south edge, and axil_clk reaches
-# only the slave.
-clock_tree_synthesis \
-  -sink_clustering_size         $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers     $cts_buffer_distance \
-  -max_skew                     $cts_max_skew
+source flow/clock_tree.tcl
+source scripts/clock_arrivals.tcl
+detailed_placement -max_displacement $max_displacement
+clock_tree::fix
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+clock_tree::balance clk slow
+file mkdir $build_dir/reports
+set balance_file [open $build_dir/reports/5_cts.balance.rpt w]
+puts $balance_file [format "%-44s %4s %3s %7s %7s %7s %7s" "gate buffer" pins step arrival fastest slowest leaves]
+puts $balance_file [join $clock_tree::balance_rows \n]
+close $balance_file
+detailed_placement -max_displacement $max_displacement
+estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
 # axil_clk against clk
@@ -100,3 +107,4 @@ estimate_parasitics -placement
 set report_stage 5_cts
 source scripts/clock_report.tcl
 source scripts/timing_report.tcl
+source scripts/clock_tree_report.tcl

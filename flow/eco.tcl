@@ -19,7 +19,7 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
 set_dont_use $dont_use
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

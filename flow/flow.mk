@@ -15,7 +15,7 @@ SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).synth.v
 PNR_DIR       = $(BUILD)/pnr
 SETTINGS      = flow/settings.tcl
 
-.PHONY: synth floorplan scan-replace power-grid place cts global-route route eco gds views \
+.PHONY: synth floorplan scan-replace power-grid place cts global-route route eco gds views clock-report \
         check-floorplan check-floorplan-cases check-route FORCE
 
 # ---------------------------------------------------------------------------
@@ -77,7 +77,7 @@ gds:          $(PNR_DIR)/final.gds
 ECO_PARASITICS = $(BUILD)/signoff/$(DESIGN)/parasitics/*.spef
 
 $(PNR_DIR)/5_cts.sha: $(PNR_DIR)/4_place.odb FORCE
-	$(call stamp,$(PNR_DIR)/4_place.def $(SDC_FUNC) flow/cts.tcl,Clock tree)
+	$(call stamp,$(PNR_DIR)/4_place.def $(SDC_FUNC) flow/cts.tcl flow/clock_tree.tcl,Clock_tree)
 
 $(PNR_DIR)/6_global_route.sha: $(PNR_DIR)/5_cts.odb FORCE
 	$(call stamp,$(PNR_DIR)/5_cts.def $(SDC_FUNC) flow/global_route.tcl,Routing)
@@ -177,6 +177,22 @@ $(VIEW_BASE)_%.sdc: constraints/$(DESIGN).%.sdc $(VIEW_LAYOUT)/final.odb $(addpr
                     flow/views.tcl
 	VIEW_STEP=constraints VIEW_MODE=$* VIEW_SDC=$< $(VIEW_RUN) > $(VIEW_WORK)/constraints_$*.log 2>&1 \
 	  || { tail -20 $(VIEW_WORK)/constraints_$*.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Clock reports of the routed design
+# ---------------------------------------------------------------------------
+
+# Hold cells by path class in both modes, and the clock trees' structure
+clock-report: $(PNR_DIR)/8_eco.odb
+	@mkdir -p $(PNR_DIR)/reports
+	for mode in func shift; do \
+	  HOLD_MODE=$$mode HOLD_DB=$(PNR_DIR)/final.odb HOLD_REPORT=$(PNR_DIR)/reports/final.hold_cells_$$mode.rpt \
+	    $(PNR) scripts/hold_report.tcl > $(PNR_DIR)/reports/hold_cells_$$mode.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/reports/hold_cells_$$mode.log; exit 1; }; \
+	done
+	TREE_DB=$(PNR_DIR)/final.odb $(PNR) scripts/clock_tree_report.tcl > $(PNR_DIR)/reports/tree.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/reports/tree.log; exit 1; }
+	@cat $(PNR_DIR)/reports/final.hold_cells_*.rpt
 
 # ---------------------------------------------------------------------------
 # Route check

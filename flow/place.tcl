@@ -54,7 +54,12 @@ report_checks -path_delay max -fields {capacitance slew fanout} -digits 3 >> $bu
 report_check_types -max_slew -max_capacitance -max_fanout -violators     > $build_dir/reports/4_place.electrical.rpt
 
 # The class-noise update loop, which carries no exception
-set loop [get_cells -hierarchical * -filter "full_name =~ $loop_registers"]
+set loop {}
+foreach cell [all_registers -cells] {
+  if {[string match $loop_registers [get_full_name $cell]]} {
+    lappend loop $cell
+  }
+}
 report_checks -from $loop -to $loop -path_delay max -digits 3                > $build_dir/reports/4_place.loop.rpt
 report_checks -from $loop -to $loop -path_delay max -group_path_count 40 -format end >> $build_dir/reports/4_place.loop.rpt
 

@@ -26,6 +26,10 @@ set cell_gds        $platform/gds/sg13g2_stdcell.gds
 set sram_gds        $kit/sg13g2_sram/gds/$sram_master.gds
 set dont_use        {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# Registers of the class-noise loop: the class variance file, the value
+# read from it by class and the update forwarded to the next pixel
+set loop_registers  {u_noise_tracker/*variance*}
+
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
@@ -52,6 +56,7 @@ set tracks {
   TopMetal2 {4.00 4.00 2.00 2.00}
 }
 set signal_layers       Metal2-Metal5
+set clock_layers        Metal4-Metal5
 set top_signal_layer    TopMetal1
 set keepout_size        250.0
 set keepout_layers      {Metal1 Metal2 Metal3 Metal4 Metal5}
@@ -127,19 +132,44 @@ set topmetal1_straps    {2.20 25.20 6.00}
 set place_density       0.70
 set layer_adjustment    0.30
 set max_displacement    200
-set loop_registers      {u_noise_tracker/*loop_variance*}
 
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
 
-# The kit's fan-out limit of 8 holds on clock nets too, so leaf clusters
-# take 8 sinks at most. Hold is repaired with 0.1 ns in hand, which the
-# SRAM data and address pins need at the fast corner.
-set cts_cluster_size     8
-set cts_cluster_diameter 60.0
-set cts_buffer_distance  150.0
-set cts_max_skew         0.15
+# The kit's fan-out limit of 8 holds on clock nets too. Below each head
+# (gate or stand-in) a gate buffer, middles and leaves reach at most 8^3
+# registers; a group wider than the region span gets a gate copy a region.
+set cts_fanout           8
+set cts_region_span      300.0
+set cts_root_cell        sg13g2_buf_16
+set cts_root_offset      10.0
+set cts_trunk_cell       sg13g2_buf_16
+set cts_branch_cell      sg13g2_buf_16
+set cts_tap_cell         sg13g2_buf_16
+set cts_head_cells       {sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
+set cts_gate_buffer      sg13g2_buf_16
+set cts_middle_cell      sg13g2_buf_8
+set cts_leaf_cell        sg13g2_buf_8
+set cts_root_fanout      2
+set cts_trunk_fanout     4
+set cts_trunk_spacing    {Metal4:Metal5 *2}
+
+# Balance: each group under a gate buffer takes the gate buffer and middle
+# cells, and then each leaf its cell, that bring the mean arrival at a
+# sample of its register pins nearest the common aim. The slew limit at a
+# register pin keeps 25% to the sign-off limit at the typical corner.
+set cts_balance_sample      4
+set cts_balance_leaf_sample 3
+set cts_balance_tries       2
+set cts_balance_buffer_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_dlygate4sd1_1}
+set cts_balance_middle_cells {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_dlygate4sd1_1}
+set cts_balance_leaf_cells   {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
+set cts_balance_leaf_start   sg13g2_buf_8
+set cts_max_slew             0.20
+# The axil_clk root is delayed by these cells to meet clk. Hold is
+# repaired with 0.1 ns in hand, which the SRAM data and address pins need
+# at the fast corner.
 set balance_cells        {sg13g2_dlygate4sd3_1 sg13g2_buf_2}
 set setup_margin         0.0
 set hold_margin          0.10

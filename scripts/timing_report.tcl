@@ -44,5 +44,10 @@ report_checks -path_delay min -scenes fast -fields {capacitance slew fanout} -di
 report_check_types -max_slew -max_capacitance -max_fanout -violators            > $build_dir/reports/$report_stage.electrical.rpt
 
 # The class-noise update loop, which carries no exception
-set loop [get_cells -hierarchical * -filter "full_name =~ $loop_registers"]
+set loop {}
+foreach cell [all_registers -cells] {
+  if {[string match $loop_registers [get_full_name $cell]]} {
+    lappend loop $cell
+  }
+}
 report_checks -from $loop -to $loop -path_delay max -scenes slow -digits 3       > $build_dir/reports/$report_stage.loop.rpt
