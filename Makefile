@@ -20,6 +20,9 @@ all: place
 # Own checks: four-state reset and scan shift simulations
 -include tests/checks.mk
 
+# Own checks: hand-off views and the class-noise loop
+-include tests/handoff.mk
+
 $(BUILD):
 	mkdir -p $(BUILD)
 
@@ -34,14 +37,16 @@ cases:
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 
 bench-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/bench
 
 early: $(BUILD)/pnr/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/4_place.def -j $(THREADS)
 
-# Full sign-off from a clean checkout: layout to GDS, views, own checks
-signoff: gds views checks check-floorplan check-route equivalence
+# Full sign-off from a clean checkout: layout to GDS, views, own checks. The
+# loop check reads sign-off's parasitics, so it follows the run.
+signoff: gds views views-check views-check-fault checks check-floorplan check-route equivalence
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) loop-check loop-check-fault
 
 # Layout pictures for the README, coloured by unit, from the latest stage's
 # DEF. A small copy is written beside PICTURE with _small in its name.
@@ -52,9 +57,11 @@ picture:
 	QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DEF) PICTURE=$(PICTURE) \
 	  openroad -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
 
-# Continuous integration
+# Continuous integration. The loop check reads the views' own extraction,
+# since CI runs no sign-off extraction.
 ci: model-test bench-signoff xcheck xcheck-fault check-floorplan-cases place check-floorplan early scan-sim scan-sim-fault \
-    eco check-route equivalence
+    eco check-route equivalence views views-check views-check-fault
+	$(MAKE) loop-check loop-check-fault LOOP_SPEF=$(VIEW_DIR)/$(DESIGN)_slow.spef
 
 clean:
 	rm -rf $(BUILD)/*
