@@ -86,9 +86,10 @@ proc clock_tree::place_of {iterm} {
   list [$box xCenter] [$box yCenter]
 }
 
+# Nets take a suffix, since a netlist can't give a net and a cell one name.
 proc clock_tree::new_net {name} {
   variable block
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   return $net
 }

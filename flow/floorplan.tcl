@@ -173,6 +173,13 @@ foreach count $sram_columns {
   set channel [expr {min($channel_max, max($channel_min, [dict size $nets] / $tracks_per_um))}]
   set channel [snap_up $channel 0.0 $site_width]
 
+  # The pin edge moves east to just past a global-routing cell boundary, so
+  # that the cell beside the pins is not mostly SRAM. A cell cut at 2.6 um
+  # overflowed by a track beside the third column in runs 04 and 06.
+  set pin_edge [expr {[snap_up [expr {$column_x + $sram_width - $sram_pin_clearance}] 0.0 $route_gcell] \
+    + $sram_pin_clearance}]
+  set column_x [snap_up [expr {$pin_edge - $sram_width}] $core_x0 $site_width]
+
   set y $column_top
   foreach inst $column {
     set y [snap_down [expr {$y - $sram_height}] $core_y0 $row_height]

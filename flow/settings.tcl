@@ -81,6 +81,11 @@ set channel_limits      {40.0 60.0}
 set channel_layers      {Metal2 Metal4}
 set channel_track_share 0.6
 
+# The global router's cells are 15 Metal2 pitches square from the die
+# origin. An SRAM's pins lie within 0.26 um of its pin edge.
+set route_gcell         7.2
+set sram_pin_clearance  0.48
+
 # Pins by interface: edge, span along it and port patterns. The floorplan
 # works out each named span from the die, the regions and the keep-out.
 set pin_hor_layer       Metal3
