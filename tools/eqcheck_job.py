@@ -22,6 +22,65 @@ def drop_ports(text, ports):
     return text
 
 
+def merge_gate_copies(text, gate_cell, copy_pattern, buffer_cell):
+    """Stand a buffer from the original clock gate in for each of its copies.
+
+    The layout clones a clock gate for each region of its registers, with
+    the same enable and test enable, and hangs each copy on its own branch
+    of the clock tree. The checker takes a copy's latch for a register with
+    no partner. A copy's three inputs must reach the same nets as the
+    original's through buffers and pairs of inverters, so that it computes
+    the same gated clock; the copy is then replaced by a buffer from the
+    original's output. Anything else is refused."""
+    instance = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+    pin_net = re.compile(r"\.(\w+)\(([^()]*)\)")
+    gates = {}
+    through = {}
+    for match in instance.finditer(text):
+        cell, name, body = match.groups()
+        pins = {pin: net.strip() for pin, net in pin_net.findall(body)}
+        if cell == gate_cell:
+            gates[name.strip()] = (match.start(), match.end(), pins)
+        elif re.match(r"sg13g2_(buf_\d+|dlygate\w+)$", cell):
+            through[pins["X"]] = (pins["A"], 0)
+        elif re.match(r"sg13g2_inv_\d+$", cell):
+            through[pins["Y"]] = (pins["A"], 1)
+
+    def source(net):
+        inverted = 0
+        for _ in range(1000):
+            if net not in through:
+                return net, inverted
+            net, flip = through[net]
+            inverted ^= flip
+        sys.exit(f"eqcheck_job: a loop of buffers behind {net}")
+
+    def escaped(net):
+        return net + " " if net.startswith("\\") else net
+
+    edits = []
+    for name, (start, end, pins) in gates.items():
+        match = re.fullmatch(copy_pattern, name)
+        if not match:
+            continue
+        original = match.group(1)
+        if original not in gates:
+            sys.exit(f"eqcheck_job: {name} copies no clock gate")
+        original_pins = gates[original][2]
+        for pin in ("GATE", "SCE", "CLK"):
+            if source(pins[pin]) != source(original_pins[pin]):
+                sys.exit(f"eqcheck_job: copy {name} pin {pin} reaches {source(pins[pin])[0]}, "
+                         f"not {source(original_pins[pin])[0]} as {original} does")
+        buffer = (f"\n {buffer_cell} {escaped(name)} (.A({escaped(original_pins['GCLK'])}), "
+                  f".X({escaped(pins['GCLK'])}));")
+        edits.append((start, end, buffer))
+
+    for start, end, buffer in sorted(edits, reverse=True):
+        text = text[:start] + buffer + text[end:]
+    print(f"eqcheck_job: {len(edits)} copies of clock gates stand as buffers from their originals")
+    return text
+
+
 def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
@@ -37,13 +96,18 @@ def main():
     parser.add_argument("--constant", nargs="*", default=[], help="PORT=VALUE")
     parser.add_argument("--remove-port", nargs="*", default=[])
     parser.add_argument("--hints", nargs="*", default=[])
+    parser.add_argument("--gate-cell", help="clock gate cell whose copies stand as buffers")
+    parser.add_argument("--gate-copy", default=r"(.*)_region\d+", help="copy name, original in group 1")
+    parser.add_argument("--gate-buffer", default="sg13g2_buf_1", help="buffer cell that stands for a copy")
     parser.add_argument("--wall", type=int, default=3600)
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--job", required=True)
     args = parser.parse_args()
 
-    text = Path(args.netlist).read_text()
-    Path(args.copy).write_text(drop_ports(text, args.remove_port))
+    text = drop_ports(Path(args.netlist).read_text(), args.remove_port)
+    if args.gate_cell:
+        text = merge_gate_copies(text, args.gate_cell, args.gate_copy, args.gate_buffer)
+    Path(args.copy).write_text(text)
 
     boxes = args.reference + ".boxes"
     constants = ", ".join(item.replace("=", ": ") for item in args.constant)

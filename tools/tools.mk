@@ -44,7 +44,7 @@ EQ_LIBS    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_s
 EQ_NETLIST = $(BUILD)/pnr/final.v
 EQ_WALL   ?= 3600
 
-.PHONY: equivalence
+.PHONY: equivalence equivalence-copy-fault
 equivalence: $(BUILD)/pnr/8_eco.odb
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
@@ -54,6 +54,22 @@ equivalence: $(BUILD)/pnr/8_eco.odb
 	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	cd $(EQ_DIR) && $(PYTHON) $(CURDIR)/tools/eqcheck_job.py --netlist $(CURDIR)/$(EQ_NETLIST) --copy in/net.v \
 	  --reference in/ref.v --top $(DESIGN) --lib $(EQ_LIBS) --clock clk axil_clk --constant scan_en=0 \
-	  --remove-port scan_out --hints in/stages in/hints --wall $(EQ_WALL) --threads $(THREADS) --job job.yaml
+	  --remove-port scan_out --hints in/stages in/hints --wall $(EQ_WALL) --threads $(THREADS) --job job.yaml \
+	  --gate-cell sg13g2_slgcp_1
 	cd $(EQ_DIR) && $(EQCHECK) job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; \
 	  echo "eqcheck exit $$status on $(EQ_NETLIST)"; exit $$status
+
+# The job must refuse a copy of a clock gate whose enable reaches another
+# net than its original's.
+EQ_FAULT_DIR = $(BUILD)/eqcheck_fault
+
+equivalence-copy-fault: $(BUILD)/pnr/8_eco.odb
+	@mkdir -p $(EQ_FAULT_DIR)
+	perl -0pe 's/(sg13g2_slgcp_1 \S+_region\d+\s+\(\.GATE\()[^)]*\)/$${1}rst_n)/' $(EQ_NETLIST) > $(EQ_FAULT_DIR)/net.v
+	@! cmp -s $(EQ_NETLIST) $(EQ_FAULT_DIR)/net.v || { echo "equivalence-copy-fault: no copy of a clock gate to damage"; exit 1; }
+	@! $(PYTHON) tools/eqcheck_job.py --netlist $(EQ_FAULT_DIR)/net.v --copy $(EQ_FAULT_DIR)/net.copy.v \
+	  --reference ref.v --top $(DESIGN) --lib $(EQ_LIBS) --clock clk axil_clk --remove-port scan_out \
+	  --gate-cell sg13g2_slgcp_1 --job $(EQ_FAULT_DIR)/job.yaml > $(EQ_FAULT_DIR)/job.log 2>&1
+	@grep -q "pin GATE reaches rst_n" $(EQ_FAULT_DIR)/job.log \
+	  || { cat $(EQ_FAULT_DIR)/job.log; echo "equivalence-copy-fault: refused for another reason"; exit 1; }
+	@echo "equivalence-copy-fault: the job refuses a clock gate copy with another enable, as it must"
