@@ -7,7 +7,7 @@ BUILD    := build
 THREADS  ?= 8
 PYTHON   ?= python3
 
-.PHONY: all ci picture model-test cases bench-signoff early signoff clean
+.PHONY: all ci picture model-test cases bench-signoff unit-benches early signoff clean
 
 all: place
 
@@ -39,13 +39,22 @@ SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/bench
 
+# Unit benches, each with the faults that it must catch
+unit-benches:
+	tb/unit/clock_gates.sh
+	tb/unit/control.sh
+	tb/unit/codebook_fault.sh
+
 early: $(BUILD)/pnr/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/4_place.def -j $(THREADS)
 
 # Full sign-off from a clean checkout: layout to GDS, views, own checks. The
 # loop check reads sign-off's parasitics, so it follows the run.
-signoff: gds views views-check views-check-fault checks check-floorplan check-route equivalence
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+# After a change that moves the main figures: make signoff SIGNOFF_ARGS=--record
+SIGNOFF_ARGS ?=
+
+signoff: gds views views-check views-check-fault checks check-floorplan check-route equivalence equivalence-copy-fault
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) loop-check loop-check-fault
 
 # Layout pictures for the README, coloured by unit, from the latest stage's
@@ -59,8 +68,8 @@ picture:
 
 # Continuous integration. The loop check reads the views' own extraction,
 # since CI runs no sign-off extraction.
-ci: model-test bench-signoff xcheck xcheck-fault check-floorplan-cases place check-floorplan early scan-sim scan-sim-fault \
-    eco check-route equivalence views views-check views-check-fault
+ci: model-test bench-signoff unit-benches xcheck xcheck-fault check-floorplan-cases place check-floorplan early scan-sim \
+    scan-sim-fault eco check-route equivalence equivalence-copy-fault views views-check views-check-fault
 	$(MAKE) loop-check loop-check-fault LOOP_SPEF=$(VIEW_DIR)/$(DESIGN)_slow.spef
 
 clean:

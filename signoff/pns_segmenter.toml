@@ -52,6 +52,17 @@ what   = "unread_input"
 names  = ["s_axis_tdata[21]", "s_axis_tdata[22]", "s_axis_tdata[23]"]
 reason = "bits 23:21 of the input beat are ignored by the specification"
 
+# ---------------------------------------------------------------------------
+# Benches
+# ---------------------------------------------------------------------------
+
+# Every clock gate runs while scan_en is high and rests while its enable and
+# scan_en are low, judged at the gate cells of the whole design
+[[extra_bench]]
+top      = "clock_gate_tb"
+files    = ["tb/unit/clock_gate_tb.sv"]
+plusargs = ["+seed=1"]
+
 # The layout to judge: the final stage, or an earlier one with -D stage=NAME,
 # from the flow's folder or a copy of it with -D layout=FOLDER
 [vars]
