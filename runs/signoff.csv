@@ -1,16 +1,16 @@
 name,figure,value
 pns_segmenter,bench_latency_cycles,21
 pns_segmenter,bench_pixels_per_kcycle,1000
-pns_segmenter,cell_area_um2,1.36526e+06
+pns_segmenter,cell_area_um2,1.36782e+06
 pns_segmenter,core_area_um2,2.80772e+06
 pns_segmenter,die_area_um2,2.88305e+06
 pns_segmenter,excepted_endpoints,412
 pns_segmenter,exceptions,6
-pns_segmenter,hold_slack_ns,0.103531
+pns_segmenter,hold_slack_ns,0.091757
 pns_segmenter,multicycles,3
 pns_segmenter,period_ns,6.25
-pns_segmenter,power_mw,72.4291
-pns_segmenter,setup_slack_ns,0.238459
+pns_segmenter,power_mw,75.2379
+pns_segmenter,setup_slack_ns,0.427983
 pns_segmenter,synth_cells,67677
-pns_segmenter,timed_endpoints,50878
-pns_segmenter,wire_length_um,3.86758e+06
+pns_segmenter,timed_endpoints,51338
+pns_segmenter,wire_length_um,3.92359e+06
