@@ -10,7 +10,8 @@ Design Review of the Plan
 ==========
 
 The plan was read against the requirements before design work by readers
-who had no part in it, and a second reading added cases C1 and C2. Each row
+who had no part in it, a second reading added cases C1 and C2, and the
+reading of the clock-tree change added K1 to K4. Each row
 gives the failing case, its severity, the fix taken into the specification,
 the testbench run or flow run that covers it, and the result on the frozen
 RTL. Bench results are from the sign-off command's bench check, whose runs
@@ -67,13 +68,13 @@ all pass.
      - high
      - Pin channels of 40 to 60 um, logic beside the two-SRAM columns, regions sized at no more than 70% local density.
      - floorplan check script at placement, global-route overflow
-     - starting densities 51, 70, 70 and 47%; global route leaves 2 tracks of overflow at one SRAM channel mouth (run 04), detailed routing is clean
+     - starting densities 51, 70, 70 and 47%; global route ends with no overflow and detailed routing is clean once each SRAM pin edge stands just past a router cell boundary (run 06)
    * - R8
      - Two carry-propagate adders in series leave the loop 0.07 ns short before wires.
      - high
      - The one-adder form for each k in parallel, selected after the adders.
      - placed and signed-off loop slack by name, bench run ``same_class_runs``
-     - loop slack +1.025 ns after routing (run 04); ``same_class_runs`` passes
+     - loop slack +0.689 ns over all 672 loop registers on sign-off parasitics (run 06, loop check); ``same_class_runs`` passes
    * - C1
      - A synchronous clear driven by an asynchronously asserted reset reaches the crossing flops at different times, so valid captures 1 while address bits capture 0.
      - medium
@@ -86,6 +87,30 @@ all pass.
      - FLUSH first completes the partial line, then injects past-end beats until the last line's column 511 result is triggered.
      - bench run ``edges``, model test of FLUSH after an early TLAST
      - pass
+   * - K1
+     - Delay below a gate grows with its group (0.20 ns for 2 registers to 1.04 ns for 1,000 at slow), so the loop loses about 0.39 ns between its gates.
+     - medium
+     - Equal depth below every head (gate buffer, middles, leaves), small groups padded, sizes balanced by measured arrival; loop registers balanced to the same aim.
+     - clock tree report of depth by gate group; loop slack by name on sign-off parasitics
+     - every register 8 cells below the pin, 3 below its gate; loop slack +0.689 ns against +0.410 ns on the stock tree (run 06)
+   * - K2
+     - The same spread costs hold at the fast corner, most on scan hops.
+     - medium
+     - As K1; hold cells reported by path class in both modes.
+     - hold slack of both modes at fast in sign-off; ``make clock-report`` hold cells by class
+     - hold +0.092 ns in both modes; 183 hold cells (94 on scan hops, 30 between clocks, 59 other) against 1,680 (1,143, 131, 406) (run 06)
+   * - K3
+     - The ``s_axis_tready`` register alone under its gate sits about 0.55 ns before the mean arrival.
+     - medium
+     - Registers on port paths balanced to the common arrival with all others.
+     - sign-off clocks check (port skew) in both modes
+     - port skew 0.081 ns against 0.123 ns (run 06); the check passes
+   * - K4
+     - ``sg13g2_slgcp_1`` can't drive a group spread over 670 um (0.44 pF against 0.3 pF).
+     - medium
+     - Each gate drives one ``sg13g2_buf_16`` alone; gates whose registers span over 300 um are cloned by region (221 gates become 451).
+     - sign-off electrical check; equivalence with each copy checked against its original
+     - electrical passes (19 of 19 items); the routed netlist is proved equal to the RTL (run 06)
 
 2 Minor findings
 ================

@@ -403,7 +403,10 @@ more than 70% local starting density.
 The SRAMs are turned (R90) so that their pin edge faces east. Each column
 has a pin channel sized from its live nets and the Metal2 and Metal4
 tracks, between 40 and 60 um; run 01 gave 53.76, 52.80, 40.32 and 40.32 um.
-The difference-line SRAMs stand in the western column. A 250 um square at
+Each column's pin edge stands 0.7 um east of a boundary of the global
+router's 7.2 um cells, so that the cell holding the pins is not mostly
+SRAM; with the edge 2.6 um past a boundary, that cell beside the third
+column overflowed by one to two tracks (runs 04 and 06). The difference-line SRAMs stand in the western column. A 250 um square at
 the north-east corner of the die is kept out: a hard placement blockage and
 routing blockages on Metal1 to Metal5, so that only TopMetal1 crosses it.
 
@@ -437,20 +440,166 @@ run over both supply bands of every SRAM and join them. The static drop is
 at most 3% per rail, all of it the block's, since the block is the only
 level of this project.
 
-6.4 Clocks and scan
--------------------
+6.4 Clock trees
+---------------
 
-The ``clk`` tree starts at the south-centre pin and keeps to the kit's
-fan-out limit of 8. Clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``)
-group each pipeline stage's registers under its valid and the
-configuration registers under their write enables; their test enable is
-``scan_en``. The ``axil_clk`` tree is local to the slave and balanced
-against ``clk`` at the registers between them.
+The ``clk`` tree is built by the flow's own script (``flow/clock_tree.tcl``)
+rather than left to the tree builder's stock settings, which gave 23 to 27
+levels and 2.8 ns of insertion at the slow corner (run 06, section 1).
+Every register clock pin of ``clk`` lies exactly eight cells below the
+pin, in the levels below, each cell driving at most 8 loads, the kit's
+fan-out limit.
+
+.. list-table:: Levels of the ``clk`` tree (run 06)
+   :header-rows: 1
+   :widths: 8 18 14 60
+
+   * - Level
+     - Cell
+     - Count
+     - Placement and load
+   * - 1
+     - root, ``sg13g2_buf_16``
+     - 1
+     - at the ``clk`` pin, south centre; drives the two trunk buffers
+   * - 2
+     - trunk, ``sg13g2_buf_16``
+     - 2
+     - centres of the west and east halves of the taps; 4 branches each
+   * - 3
+     - branch, ``sg13g2_buf_16``
+     - 8
+     - centre of up to 8 taps
+   * - 4
+     - tap, ``sg13g2_buf_16``
+     - 62
+     - centre of up to 8 heads
+   * - 5
+     - head
+     - 490
+     - a clock gate, or for ungated registers a stand-in buffer or delay cell
+   * - 6
+     - gate buffer
+     - 490
+     - beside its head, the head's only load; up to 8 middles
+   * - 7
+     - middle
+     - 514
+     - centre of up to 8 leaves
+   * - 8
+     - leaf
+     - 1,511
+     - centre of up to 8 register clock pins
+
+The counts follow from the fan-out limit. Below a head, the gate buffer,
+the middles and the leaves reach at most 8\ :sup:`3` = 512 registers, and
+every head has all three levels, so a group of one register is padded to
+the depth of a group of 500 and the delay below a gate no longer grows
+with its group. A gate whose registers span more than 300 um in x or y,
+or more than 512 registers, is cloned: its registers are halved by count
+along the longer side until each part fits, and each part gets a copy of
+the gate at its centre with the same enable and test enable. The 221 gates
+of the netlist become 451, and the ungated registers and the ten SRAM
+clock pins form 39 groups under stand-in heads. ``sg13g2_slgcp_1`` exists
+in size 1 only, so each gate drives only its gate buffer, next to it.
+
+The trunk carries the widest spread. Its cells are ``sg13g2_buf_16``, and
+their spacing is set by the slew at the slow corner: each trunk net is kept
+under 0.2 ns of slew at its loads, which a ``sg13g2_buf_16`` holds up to
+about 1.5 mm of Metal4 and Metal5 wire with its loads. The longest trunk
+net, from the root to the east trunk buffer (1.43 mm), has 0.19 ns. The
+root, trunk and branch nets are routed on Metal4 and Metal5 only, with a
+non-default rule of double spacing; the other clock nets above the leaves
+also use Metal4 and Metal5.
+
+Equal depth does not give equal delay, because groups differ in size and
+in their way from the root. The tree is built with the widest cell of every
+choice, legalized and fixed, and is then balanced by swapping in narrower
+cells. Each group takes the gate-buffer and middle cells (``sg13g2_buf_16``
+to ``sg13g2_buf_2`` and ``sg13g2_dlygate4sd1_1``) and then each leaf its
+cell that bring the measured mean arrival at its register pins nearest a
+common aim, the latest of the groups' earliest arrivals, at the slow
+corner. A choice that puts more than 0.2 ns of slew on a register pin at
+the slow corner is refused; that keeps the typical-corner slew about a
+quarter under sign-off's 150 ps limit. The loop's launch and capture
+registers (the class variance file, ``pre_variance`` and ``loop_variance``)
+are in groups balanced to the same aim, and so are the registers on port
+paths.
+
+The ``axil_clk`` tree is built the same way under one stand-in head (95
+registers, seven cells deep), and its root is then delayed by delay cells
+and buffers until its mean arrival meets that of ``clk`` at the slow
+corner. The table below gives the trees' figures from sign-off.
+
+.. table:: Clock tree figures (run 06)
+
+   =====================================================  ===========  ===========
+   Figure                                                 Slow         Fast
+   =====================================================  ===========  ===========
+   ``clk`` mean insertion, sign-off (ns)                  1.648        0.740
+   ``axil_clk`` mean insertion, sign-off (ns)             1.594        0.682
+   ``clk`` skew, sign-off, worst corner (ns)              0.158
+   ``clk`` spread of register arrivals, routed flow (ns)  0.146        0.064
+   Clock power, sign-off workload (mW)                    20.5
+   =====================================================  ===========  ===========
+
+The plan's aim of about ten levels is met with eight, and skew lies 8 ps
+over the aim of 0.15 ns. The aim of 1.5 ns of insertion at the slow corner
+is missed by 0.15 ns: the latest group at its fastest cells sets the
+common arrival, and eight cells of at least 0.13 ns each at the slow
+corner, with a 1.4 mm trunk net from a pin on the south edge, leave no
+room below it. Clock power rose from 17.7 to 20.5 mW against the stock
+tree, because the tree is built of strong cells and pads small groups with
+368 delay cells to the common arrival.
+
+6.5 Scan
+--------
 
 Every flip-flop is a scan flip-flop. There are 16 chains, stitched by
 location after global placement: 15 on ``clk`` of 704 or 705 flops and one
 on ``axil_clk`` of 95. No chain crosses a clock domain or ends on a
-synchronizer's first stage. The SRAMs are outside the chains.
+synchronizer's first stage. The SRAMs are outside the chains. The clock
+gates' test enable is ``scan_en``, so every gated clock runs while
+``scan_en`` is 1.
+
+6.6 Timing exceptions
+---------------------
+
+The constraints hold one multicycle pair, over the SRAM read capture, and
+two case analyses in each mode. Sign-off counts these as 6 exceptions and
+412 excepted endpoints. The table below accounts for each of them.
+
+.. list-table:: Exceptions by mode
+   :header-rows: 1
+   :widths: 10 30 12 48
+
+   * - Mode
+     - Exception
+     - Endpoints
+     - Reason
+   * - func
+     - ``set_multicycle_path 2 -setup`` through the SRAM data outputs to the line read-capture registers
+     - 206
+     - the SRAM's clock-to-output time is 5.1 to 5.3 ns at the slow corner, and the RTL captures read data exactly two cycles after the read (assertions ``a_read_spacing`` and ``a_capture_window`` of ``sram_line``)
+   * - func
+     - ``set_multicycle_path 1 -hold`` over the same paths
+     - 206
+     - keeps the hold check at the launching edge
+   * - func
+     - ``set_case_analysis 0`` on ``scan_en`` and on ``test_mode``
+     - none
+     - function holds both test pins low
+   * - shift
+     - ``set_case_analysis 1`` on ``scan_en`` and on ``test_mode``
+     - none
+     - shift holds both test pins high
+
+The 206 endpoints are the captured read bits only: seven reference lines
+of 20 bits (two 10-bit pixels a word) and three difference lines of 22
+bits (two 11-bit differences). The unused bits of each 32-bit SRAM word
+reach no register. Each endpoint is counted once for setup and once for
+hold, which gives the 412. No exception reaches a register of the
+class-noise loop, which the loop check (section 7) confirms by name.
 
 7 Verification
 ==============
@@ -460,3 +609,35 @@ internal beats and the status bits. The top-level testbench plays the
 model's cases from ``tests/cases`` and compares every result bit-exactly.
 The RTL asserts the SRAM read spacing, the two-cycle capture and REN low on
 every write, which back the read multicycle path of the constraints.
+
+7.1 Class-noise loop
+--------------------
+
+The class-noise update reads a class's variance from the register file,
+selects it by class (``pre_variance``, or the forwarded ``loop_variance``
+for a pixel of the same class as the one before), subtracts, shifts and
+adds, and writes the result back, one pixel a cycle. It must close in one
+6.25 ns cycle with no exception. ``make loop-check`` times the signed-off
+layout with sign-off's extracted parasitics at the slow corner, with the
+function constraints and their 5% OCV, and reports the loop's worst slack
+by name. It also lists every exception of both modes with the endpoints it
+covers, and fails if one of them reaches a loop register, if the loop has
+no timed path, or if its slack is not positive. ``make loop-check-fault``
+shows it failing on constraints that add a multicycle to the loop; both
+run in ``make signoff`` and, on the views' own extraction, in CI.
+
+.. table:: Loop slack, slow corner, sign-off parasitics (run 06)
+
+   ========================  ==========  ==============================================================
+   Part                      Slack (ns)  Worst path
+   ========================  ==========  ==============================================================
+   loop (all 672 registers)  +0.689      ``loop_variance[6]`` to ``variance_entry[8].variance[22]``
+   class select              +3.347      ``variance_entry[5].variance[2]`` to ``pre_variance[2]``
+   forward to itself         +0.910      ``loop_variance[6]`` to ``loop_variance[22]``
+   ========================  ==========  ==============================================================
+
+No exception reaches any of the 672 loop registers (624 of the variance
+file, 24 of ``pre_variance``, 24 of ``loop_variance``). The testbench run
+``same_class_runs`` plays runs of 1 to 16 same-class pixels, with input
+gaps and then back to back, and compares every variance bit-exactly with
+the reference model; it passes in the sign-off bench check of run 06.
