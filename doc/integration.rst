@@ -9,25 +9,42 @@ Pattern-Noise Segmenter Integration Notes
 1 Views
 =======
 
-``make views`` writes the hand-off views of the routed macro into
-``build/pnr/views/``, and ``make gds`` the merged GDS. The views are made
-from the same routed database as the GDS, one corner per session, from
-constraints without the driving cells of the slow library.
+``make views`` writes the hand-off views into ``build/pnr/views/`` from the
+signed-off database (``build/pnr/final.odb``), and ``make views-check``
+reads the LEF and both Liberty files into the timer around one instance of
+the macro and checks every pin, arc and port budget at both corners. None
+of the views is committed; the figures below are from run 06, the layout
+of release 1.0.
 
-.. table:: Hand-off views
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 24 36 40
 
-   ============================  =============================================
-   View                          File
-   ============================  =============================================
-   GDS                           ``build/pnr/final.gds``
-   LEF abstract                  ``build/pnr/views/pns_segmenter.lef``
-   Liberty, slow and fast        ``build/pnr/views/pns_segmenter_slow.lib``,
-                                 ``build/pnr/views/pns_segmenter_fast.lib``
-   Netlist                       ``build/pnr/final.v``
-   Parasitics                    ``build/pnr/views/pns_segmenter.spef``
-   Constraints by mode           ``constraints/pns_segmenter.func.sdc``,
-                                 ``constraints/pns_segmenter.shift.sdc``
-   ============================  =============================================
+   * - View
+     - File
+     - How it is made
+   * - GDS
+     - ``pns_segmenter.gds``
+     - the flow's merged GDS of the routed layout, with the kit's cell and SRAM layouts
+   * - LEF abstract
+     - ``pns_segmenter.lef``
+     - abstract of the routed database; the whole outline is obstructed on Metal1 to TopMetal1
+   * - Liberty, slow and fast
+     - ``pns_segmenter_slow.lib``, ``pns_segmenter_fast.lib``
+     - timing model of the routed design at each corner, each written in a session with that corner alone, from the function constraints without the driving cell
+   * - Netlist
+     - ``pns_segmenter.v``
+     - the routed netlist, scan chains and clock trees included
+   * - Parasitics
+     - ``pns_segmenter_typ.spef``, ``_slow.spef``, ``_fast.spef``
+     - the flow's extraction with the kit's nominal rules; slow and fast scale its capacitance by 1.12 and 0.88, the spread that sign-off applies to these rules
+   * - Constraints by mode
+     - ``pns_segmenter_func.sdc``, ``pns_segmenter_shift.sdc``
+     - the project's constraints, written out with the port delays resolved, so that they need no helper script
+
+The Liberty models carry no on-chip variation. With the 5% OCV of the
+constraints, flat timing gives 0.2 to 0.3 ns less port slack than the
+models; every budget is still met flat and in sign-off.
 
 2 Placement in the chip
 =======================
@@ -35,33 +52,65 @@ constraints without the driving cells of the slow library.
 The macro is 2148.48 x 1341.90 um. Pixel input pins are on the west edge,
 pixel output pins on the east edge below the keep-out, AXI4-Lite pins on
 the south edge, clocks and resets at the south centre and test pins on the
-north edge, west half. The 250 um square at the north-east corner is free of
-cells and of routing below TopMetal1, for the chip's process monitor; the
-chip may route TopMetal1 and TopMetal2 over it.
+north edge, west half. The 250 um square at the north-east corner holds no
+cells and no routing on Metal1 to Metal5, for the chip's process monitor.
+The macro's TopMetal1 supply straps cross it, and the LEF abstract marks
+the whole outline as obstructed, so the chip must cut the abstract's
+obstruction there to place anything in the square. TopMetal2 is free for
+the chip over the whole macro.
 
-The supply pins are the TopMetal1 vertical straps of ``VDD`` and ``VSS``.
-The chip joins them from its TopMetal2 grid. TopMetal2 is not used inside
-the macro. The macro's static drop was measured fed over all its TopMetal1
-pins, so the chip's own drop down to those pins adds to it, and the chip
-must hold the total within its budget.
+The macro has no metal fill, and its metal and active density rules were
+not checked; the chip's fill and its density check cover the macro's area.
+The kit's extra DRC rules were left out of every sign-off run, as for a
+design of over 10,000 cells; the main deck passed.
 
-3 Clocks and resets
+3 Supply
+========
+
+The supply pins are the TopMetal1 vertical straps: 84 shapes of ``VDD``
+and 85 of ``VSS``, 2.2 um wide. The chip feeds
+them from its TopMetal2 grid; TopMetal2 is not used inside the macro.
+Sign-off measured the static drop fed over all TopMetal1 pins on the
+workload of the testbench: 0.141% of VDD (1.7 mV) and 0.072% on VSS, both
+at a clock branch cell near (519, 944). The 3% budget per rail is the
+block's by the specification; the chip's own drop to the pins adds to
+these figures, and the chip keeps the total within its budget.
+
+4 Clocks and resets
 ===================
 
 ``axil_clk`` must be ``clk`` divided by two, with rising edges aligned at
 the macro's pins, since the paths between the two domains are timed as
 synchronous 6.25 ns paths. Port delays count from the mean clock arrival at
-the macro's registers, which the Liberty views include.
+the macro's registers, which the Liberty views include. The chip's clock
+tree must take these latencies from each clock pin to the registers into
+account.
 
-Each reset is asserted asynchronously and must stay low for at least 50 ns.
-Either domain may be reset alone; the interface description gives the
-outcome of accesses caught by a reset. In ``test_mode`` the reset ports
-drive the internal resets directly.
+.. table:: Clock latency from pin to registers (run 06, sign-off)
 
-4 Test
+   ==============  ===========  ===========
+   Clock           Slow (ns)    Fast (ns)
+   ==============  ===========  ===========
+   ``clk``         1.648        0.740
+   ``axil_clk``    1.594        0.682
+   ==============  ===========  ===========
+
+Both trees run from their pins at the south centre; the ``clk`` tree has
+eight cells from pin to register and a worst skew of 0.158 ns.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer; each must stay low for at least 50 ns. Either domain may be
+reset alone; the interface description gives the outcome of accesses
+caught by a reset. In ``test_mode`` the reset ports drive the internal
+resets directly.
+
+5 Test
 ======
 
 The 16 scan chains shift at 25 MHz with ``scan_en`` and ``test_mode`` at 1:
 chains 0 to 14 on ``clk`` (704 or 705 flops) and chain 15 on ``axil_clk``
-(95 flops). The SRAMs are not on the chains and have no built-in self test
-enabled; their BIST ports are tied off.
+(95 flops). ``scan_in`` and ``scan_out`` are 16-bit buses on the north
+edge. The clock gates' test enable is ``scan_en``, so every gated clock
+runs in shift. In function both test pins must be held at 0. The SRAMs are
+not on the chains and have no built-in self test enabled; their BIST ports
+are tied off.
