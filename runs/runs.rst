@@ -25,4 +25,5 @@ stage does not give.
    04   balanced clock trees    route      +0.111    0.00      +0.085    2         0      1,860,147   04_balanced_clock_trees.rst
    05   5e2361d, layout 04      sign-off   +0.238    0.00      +0.104    2         0      1,365,260   05_signoff.rst
    06   8399d1d, designed tree  sign-off   +0.428    0.00      +0.092    0         0      1,367,816   06_designed_clock_tree.rst
+   07   44ae713, release 1.0    release    +0.428    0.00      +0.092    0         0      1,367,816   07_release.rst
    ===  ======================  =========  ========  ========  ========  ========  =====  ==========  ===============================
