@@ -149,10 +149,17 @@ $(VIEW_BASE).v: $(VIEW_LAYOUT)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEW_BASE).lef $(VIEW_BASE)_typ.spef &: $(VIEW_LAYOUT)/final.odb flow/views.tcl
+$(VIEW_BASE)_typ.spef: $(VIEW_LAYOUT)/final.odb flow/views.tcl
 	@mkdir -p $(VIEW_WORK)
 	VIEW_STEP=extract $(VIEW_RUN) > $(VIEW_WORK)/extract.log 2>&1 \
 	  || { tail -20 $(VIEW_WORK)/extract.log; exit 1; }
+
+# Abstract with the keep-out open below TopMetal1 and antenna figures
+$(VIEW_BASE).lef: $(VIEW_LAYOUT)/final.odb flow/views.tcl flow/abstract.tcl
+	@mkdir -p $(VIEW_WORK)
+	VIEW_STEP=abstract $(VIEW_RUN) > $(VIEW_WORK)/abstract.log 2>&1 \
+	  || { tail -20 $(VIEW_WORK)/abstract.log; exit 1; }
+	@grep "^abstract:" $(VIEW_WORK)/abstract.log
 
 # Slow and fast RC: the typical extraction with 12% more and 12% less
 # capacitance, the spread that sign-off takes for the kit's nominal rules

@@ -22,7 +22,12 @@ if {$step eq "extract"} {
   read_db $layout_dir/final.odb
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $view_dir/${design}_typ.spef
-  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+}
+
+if {$step eq "abstract"} {
+  read_db $layout_dir/final.odb
+  set ::env(ABSTRACT_LEF) $view_dir/$design.lef
+  source flow/abstract.tcl
 }
 
 # ---------------------------------------------------------------------------
