@@ -15,7 +15,7 @@ endif
 
 HANDOFF_DIR = $(BUILD)/handoff
 
-.PHONY: loop-check loop-check-fault views-check views-check-fault
+.PHONY: loop-check loop-check-fault views-check views-check-fault views-trial views-trial-fault
 
 # ---------------------------------------------------------------------------
 # Loop check
@@ -96,7 +96,7 @@ endef
 views_passed = [ "$$(cat $(1)/views_check_slow.status)" = 0 ] && [ "$$(cat $(1)/views_check_fast.status)" = 0 ] \
   && grep -q "^VIEWS PASS slow" $(1)/views_check_slow.rpt && grep -q "^VIEWS PASS fast" $(1)/views_check_fast.rpt
 
-views-check: $(VIEWS_FILES)
+views-check: $(VIEWS_FILES) views-trial
 	$(call views_run,$(VIEWS_BASE)_slow.lib,$(HANDOFF_DIR))
 	@for corner in slow fast; do \
 	  cat $(HANDOFF_DIR)/views_check_$$corner.rpt 2>/dev/null || tail -20 $(HANDOFF_DIR)/views_check_$$corner.log; \
@@ -105,7 +105,7 @@ views-check: $(VIEWS_FILES)
 
 # The check must fail on a copy of the slow model whose setup arc of one
 # input is removed, and for that reason alone.
-views-check-fault: $(VIEWS_FILES)
+views-check-fault: $(VIEWS_FILES) views-trial-fault
 	@mkdir -p $(VIEWS_FAULT_DIR)
 	awk -v pin=$(VIEWS_FAULT_PIN) -v type=setup_rising -f tests/views/drop_arc.awk $(VIEWS_BASE)_slow.lib \
 	  > $(VIEWS_FAULT_DIR)/$(DESIGN)_slow.lib
@@ -121,3 +121,57 @@ views-check-fault: $(VIEWS_FILES)
 	  echo "views-check-fault: FAIL, the check failed for another reason"; exit 1; \
 	fi
 	@echo "views-check-fault: PASS, the views check fails without the setup arc of $(VIEWS_FAULT_PIN)"
+
+# ---------------------------------------------------------------------------
+# Chip-level trial of the abstract
+# ---------------------------------------------------------------------------
+
+# A small top holds the macro and a monitor stand-in in the keep-out square,
+# placed and routed with the abstract.
+VIEW_LAYOUT     ?= $(BUILD)/pnr
+TRIAL_DIR        = $(HANDOFF_DIR)/chip_trial
+TRIAL_FAULT_DIR  = $(HANDOFF_DIR)/chip_trial_fault
+
+# Runs the trial with abstract $(1) into folder $(2)
+define trial_run
+	@mkdir -p $(2)
+	@rm -f $(2)/trial.rpt $(2)/trial.status
+	@TRIAL_LEF=$(1) TRIAL_OUT=$(2) TRIAL_REPORT=$(2)/trial.rpt \
+	  $(PNR) scripts/chip_trial.tcl > $(2)/trial.log 2>&1; echo $$? > $(2)/trial.status
+endef
+
+trial_passed = [ "$$(cat $(1)/trial.status)" = 0 ] && grep -q "^TRIAL PASS" $(1)/trial.rpt
+
+views-trial: $(VIEWS_BASE).lef tests/cases/views/chip_trial.v scripts/chip_trial.tcl
+	$(call trial_run,$(VIEWS_BASE).lef,$(TRIAL_DIR))
+	@cat $(TRIAL_DIR)/trial.rpt 2>/dev/null || tail -20 $(TRIAL_DIR)/trial.log
+	@$(call trial_passed,$(TRIAL_DIR)) || { echo "views-trial: FAIL (log in $(TRIAL_DIR))"; exit 1; }
+
+# The trial must fail on release 1.0's abstract, obstructed over the whole
+# outline, because the monitor overlaps the footprint; and on the abstract
+# without its antenna figures, for that reason alone.
+views-trial-fault: $(VIEWS_BASE).lef $(VIEW_LAYOUT)/final.odb tests/views/full_abstract.tcl
+	@mkdir -p $(TRIAL_FAULT_DIR)/full $(TRIAL_FAULT_DIR)/bare
+	VIEW_LAYOUT=$(VIEW_LAYOUT) ABSTRACT_LEF=$(TRIAL_FAULT_DIR)/full/$(DESIGN).lef \
+	  $(PNR) tests/views/full_abstract.tcl > $(TRIAL_FAULT_DIR)/full/abstract.log 2>&1 \
+	  || { tail -20 $(TRIAL_FAULT_DIR)/full/abstract.log; exit 1; }
+	$(call trial_run,$(TRIAL_FAULT_DIR)/full/$(DESIGN).lef,$(TRIAL_FAULT_DIR)/full)
+	@if $(call trial_passed,$(TRIAL_FAULT_DIR)/full); then \
+	  echo "views-trial-fault: FAIL, the trial passed on the fully obstructed abstract"; exit 1; \
+	fi
+	@grep -q "^MISS placement: .* overlaps the macro's footprint" $(TRIAL_FAULT_DIR)/full/trial.rpt \
+	  || { cat $(TRIAL_FAULT_DIR)/full/trial.rpt; echo "views-trial-fault: FAIL, no footprint overlap on the fully obstructed abstract"; exit 1; }
+	grep -v "ANTENNA" $(VIEWS_BASE).lef > $(TRIAL_FAULT_DIR)/bare/$(DESIGN).lef
+	@! cmp -s $(VIEWS_BASE).lef $(TRIAL_FAULT_DIR)/bare/$(DESIGN).lef \
+	  || { echo "views-trial-fault: FAIL, the abstract has no antenna figure to remove"; exit 1; }
+	$(call trial_run,$(TRIAL_FAULT_DIR)/bare/$(DESIGN).lef,$(TRIAL_FAULT_DIR)/bare)
+	@if $(call trial_passed,$(TRIAL_FAULT_DIR)/bare); then \
+	  echo "views-trial-fault: FAIL, the trial passed on the abstract without antenna figures"; exit 1; \
+	fi
+	@grep -q "^MISS" $(TRIAL_FAULT_DIR)/bare/trial.rpt \
+	  || { tail -20 $(TRIAL_FAULT_DIR)/bare/trial.log; echo "views-trial-fault: FAIL, the trial ended without a miss"; exit 1; }
+	@if grep "^MISS" $(TRIAL_FAULT_DIR)/bare/trial.rpt | grep -qv "^MISS pin .*: \(input\|output\) without ANTENNA\(GATE\|DIFF\)AREA"; then \
+	  echo "views-trial-fault: FAIL, the trial failed for another reason on the abstract without antenna figures"; exit 1; \
+	fi
+	@echo "views-trial-fault: PASS, the trial fails on the fully obstructed abstract ($$(grep -c '^MISS' $(TRIAL_FAULT_DIR)/full/trial.rpt) misses)" \
+	  "and on the abstract without antenna figures ($$(grep -c '^MISS' $(TRIAL_FAULT_DIR)/bare/trial.rpt) misses)"
