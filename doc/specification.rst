@@ -626,15 +626,26 @@ no timed path, or if its slack is not positive. ``make loop-check-fault``
 shows it failing on constraints that add a multicycle to the loop; both
 run in ``make signoff`` and, on the views' own extraction, in CI.
 
-.. table:: Loop slack, slow corner, sign-off parasitics (run 06)
+The loop figure covers the paths that start and end in the 672 loop
+registers: from ``loop_variance``, ``pre_variance`` or the variance file
+through the class select, the subtract, the shift and the add, back into
+the variance file or ``loop_variance``. Registers outside the loop also
+end paths in the loop registers, and the check reports the worst of all
+paths into them beside the loop figure and requires it to be positive
+too. That path starts at ``pre_forward``, the register that selects the
+forwarded value in place of the pre-read one for a pixel of the same class
+as the one before.
 
-   ========================  ==========  ==============================================================
-   Part                      Slack (ns)  Worst path
-   ========================  ==========  ==============================================================
-   loop (all 672 registers)  +0.689      ``loop_variance[6]`` to ``variance_entry[8].variance[22]``
-   class select              +3.347      ``variance_entry[5].variance[2]`` to ``pre_variance[2]``
-   forward to itself         +0.910      ``loop_variance[6]`` to ``loop_variance[22]``
-   ========================  ==========  ==============================================================
+.. table:: Loop slack, slow corner, sign-off parasitics (runs 06 and 08)
+
+   =================================  ==========  ==============================================================
+   Paths                              Slack (ns)  Worst path
+   =================================  ==========  ==============================================================
+   loop proper (all 672 registers)    +0.689      ``loop_variance[6]`` to ``variance_entry[8].variance[22]``
+   class select                       +3.347      ``variance_entry[5].variance[2]`` to ``pre_variance[2]``
+   forward to itself                  +0.910      ``loop_variance[6]`` to ``loop_variance[22]``
+   into the loop registers, any start +0.534      ``pre_forward`` to ``variance_entry[8].variance[22]``
+   =================================  ==========  ==============================================================
 
 No exception reaches any of the 672 loop registers (624 of the variance
 file, 24 of ``pre_variance``, 24 of ``loop_variance``). The testbench run

@@ -264,8 +264,10 @@ lappend lines "  constraints  [dict get $mode_sdcs func]"
 lappend lines "  registers    [llength $loop_cells]: [dict get $sizes file] variance_entry\[*\].variance, [dict get $sizes read] pre_variance, [dict get $sizes forward] loop_variance"
 lappend lines "  timed        [dict size $timed] of [llength $loop_pins] data pins from the loop"
 lappend lines "  flow set     [llength $flow_cells] cells match $loop_registers, [llength $flow_names] of them registers"
+lappend lines "  loop proper  paths that start and end in a loop register"
+lappend lines "  any start    every path that ends in a loop register, from any register or port"
 lappend lines "" [format "  %-12s %8s  %s" part "slack ns" "worst path"]
-foreach {key label} {loop loop read "class select" forward "to itself" file "write-back" any "any start"} {
+foreach {key label} {loop "loop proper" read "class select" forward "to itself" file "write-back" any "any start"} {
   if {[dict exists $worst $key]} {
     lappend lines [path_line $label [dict get $worst $key]]
   }
