@@ -12,9 +12,10 @@ Pattern-Noise Segmenter Integration Notes
 ``make views`` writes the hand-off views into ``build/pnr/views/`` from the
 signed-off database (``build/pnr/final.odb``), and ``make views-check``
 reads the LEF and both Liberty files into the timer around one instance of
-the macro and checks every pin, arc and port budget at both corners. None
+the macro and checks every pin, arc and port budget at both corners. It
+also places and routes the abstract in a small trial top (section 2). None
 of the views is committed; the figures below are from run 06, the layout
-of release 1.0.
+of releases 1.0 and 1.0.1.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -28,7 +29,7 @@ of release 1.0.
      - the flow's merged GDS of the routed layout, with the kit's cell and SRAM layouts
    * - LEF abstract
      - ``pns_segmenter.lef``
-     - abstract of the routed database; the whole outline is obstructed on Metal1 to TopMetal1
+     - written by ``flow/abstract.tcl`` from the routed database: pins with their antenna figures, the outline obstructed on Metal1 to TopMetal1 except the keep-out square, which is open below TopMetal1, and the outline less the square as the OVERLAP footprint
    * - Liberty, slow and fast
      - ``pns_segmenter_slow.lib``, ``pns_segmenter_fast.lib``
      - timing model of the routed design at each corner, each written in a session with that corner alone, from the function constraints without the driving cell
@@ -52,12 +53,45 @@ models; every budget is still met flat and in sign-off.
 The macro is 2148.48 x 1341.90 um. Pixel input pins are on the west edge,
 pixel output pins on the east edge below the keep-out, AXI4-Lite pins on
 the south edge, clocks and resets at the south centre and test pins on the
-north edge, west half. The 250 um square at the north-east corner holds no
-cells and no routing on Metal1 to Metal5, for the chip's process monitor.
-The macro's TopMetal1 supply straps cross it, and the LEF abstract marks
-the whole outline as obstructed, so the chip must cut the abstract's
-obstruction there to place anything in the square. TopMetal2 is free for
-the chip over the whole macro.
+north edge, west half. TopMetal2 is free for the chip over the whole macro.
+
+The 250 um square at the north-east corner (1898.48 to 2148.48 um in x,
+1091.90 to 1341.90 um in y, from the macro's origin) is reserved for the
+chip's process monitor. The macro holds no cells in it and no wiring on
+Metal1 to Metal5, so the chip may place standard cells or a small block
+there and route them on Metal1 to Metal5. Only the macro's TopMetal1 supply
+straps cross the square, and the chip must not use TopMetal1 inside it.
+The abstract states this in two ways. Its obstructions leave the square
+open on Metal1 to Metal5 and cover it on TopMetal1, and its OVERLAP
+obstruction is the outline less the square, which is the footprint that a
+placer reading OVERLAP respects. OpenROAD's detailed placer and placement
+check read only a block's outline, so with that placer the monitor's cells
+must be placed in the square and fixed, and a placement check's report of
+them inside the outline is expected.
+
+Every signal pin of the abstract carries its antenna figures: the gate area
+of the cells that an input meets inside the macro (``ANTENNAGATEAREA``), the
+diffusion area of an output's driver and of any antenna diode on the net
+(``ANTENNADIFFAREA``), and the metal and cut area of the net's wiring inside
+the macro by layer (``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALCUTAREA``),
+which the kit's cumulative area rules count. The wiring area adds every
+wire and via shape, so overlaps count twice and the figure is an upper
+bound. The 13 inputs that the macro does not read (the low address bits,
+the byte strobes, ``s_axil_wdata[31:30]`` and ``s_axis_tdata[23:21]``) meet
+no gate and state a gate area of 0.
+
+``make views-trial`` checks this with a small top that holds one instance
+of the macro and six kit cells in the square as a stand-in for the monitor
+(a three-stage ring oscillator with an output buffer and a two-buffer sense
+path), joined to the top's north and east edges, and takes the macro's
+result handshake to the east edge. It fixes the cells on free sites in the
+square, checks that none overlaps the OVERLAP footprint, routes the top on
+Metal2 to Metal5 and requires every net routed with no router violation and
+no antenna violation, and it reads every pin of the abstract back with its
+antenna figure. ``make views-trial-fault`` shows it failing on release
+1.0's abstract, which obstructs the whole outline on every layer, and on
+the abstract with its antenna figures removed. Both run in ``make signoff``
+and in CI as part of the views check.
 
 The macro has no metal fill, and its metal and active density rules were
 not checked; the chip's fill and its density check cover the macro's area.
