@@ -26,6 +26,21 @@ $(BUILD)/synth/$(DESIGN).synth.v: $(BUILD)/synth/synth.sha
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
+# ---------------------------------------------------------------------------
+# Synthesis of a patched copy
+# ---------------------------------------------------------------------------
+
+# The same script and arguments in another folder, for a copy of the
+# sources. The make file that asks for FOLDER/$(DESIGN).synth.v sets
+# COPY_UNITS and COPY_RTL_FILES on that netlist and gives FOLDER/synth.sha
+# a rule.
+%/$(DESIGN).synth.v: %/synth.sha
+	@test -n "$(COPY_RTL_FILES)" || { echo "synthesis of $*: no COPY_RTL_FILES for $@"; exit 1; }
+	@mkdir -p $*
+	$(SYNTH) $* $(THREADS) $(SDC_FUNC) "$(COPY_UNITS)" $(COPY_RTL_FILES) > $*/synth.log 2>&1 \
+	  || { tail -20 $*/synth.log; exit 1; }
+	@grep -h "FLOW-040" $*/synth.log
+
 .PHONY: tool-versions
 tool-versions:
 	@$(TOOL_VERSIONS)
@@ -44,15 +59,21 @@ EQ_LIBS    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_s
 EQ_NETLIST = $(BUILD)/pnr/final.v
 EQ_WALL   ?= 3600
 
+# A copy of the design (an ECO) sets these to its own layout, sources and
+# synthesis folder.
+EQ_LAYOUT    = $(BUILD)/pnr/8_eco.odb
+EQ_RTL_FILES = $(RTL_FILES)
+EQ_SYNTH_DIR = $(SYNTH_DIR)
+
 .PHONY: equivalence equivalence-copy-fault
-equivalence: $(BUILD)/pnr/8_eco.odb
+equivalence: $(EQ_LAYOUT)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	cp -r $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(EQ_DIR)/in/
+	cp -r $(EQ_SYNTH_DIR)/stages $(EQ_SYNTH_DIR)/hints $(EQ_DIR)/in/
 	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
-	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
+	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(EQ_RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	cd $(EQ_DIR) && $(PYTHON) $(CURDIR)/tools/eqcheck_job.py --netlist $(CURDIR)/$(EQ_NETLIST) --copy in/net.v \
+	cd $(EQ_DIR) && $(PYTHON) $(CURDIR)/tools/eqcheck_job.py --netlist $(abspath $(EQ_NETLIST)) --copy in/net.v \
 	  --reference in/ref.v --top $(DESIGN) --lib $(EQ_LIBS) --clock clk axil_clk --constant scan_en=0 \
 	  --remove-port scan_out --hints in/stages in/hints --wall $(EQ_WALL) --threads $(THREADS) --job job.yaml \
 	  --gate-cell sg13g2_slgcp_1
