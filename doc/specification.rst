@@ -638,14 +638,14 @@ as the one before.
 
 .. table:: Loop slack, slow corner, sign-off parasitics (runs 06 and 08)
 
-   =================================  ==========  ==============================================================
-   Paths                              Slack (ns)  Worst path
-   =================================  ==========  ==============================================================
-   loop proper (all 672 registers)    +0.689      ``loop_variance[6]`` to ``variance_entry[8].variance[22]``
-   class select                       +3.347      ``variance_entry[5].variance[2]`` to ``pre_variance[2]``
-   forward to itself                  +0.910      ``loop_variance[6]`` to ``loop_variance[22]``
-   into the loop registers, any start +0.534      ``pre_forward`` to ``variance_entry[8].variance[22]``
-   =================================  ==========  ==============================================================
+   ===================================  ==========  ==============================================================
+   Paths                                Slack (ns)  Worst path
+   ===================================  ==========  ==============================================================
+   loop proper (all 672 registers)      +0.689      ``loop_variance[6]`` to ``variance_entry[8].variance[22]``
+   class select                         +3.347      ``variance_entry[5].variance[2]`` to ``pre_variance[2]``
+   forward to itself                    +0.910      ``loop_variance[6]`` to ``loop_variance[22]``
+   into the loop registers, any start   +0.534      ``pre_forward`` to ``variance_entry[8].variance[22]``
+   ===================================  ==========  ==============================================================
 
 No exception reaches any of the 672 loop registers (624 of the variance
 file, 24 of ``pre_variance``, 24 of ``loop_variance``). The testbench run

@@ -26,4 +26,5 @@ stage does not give.
    05   5e2361d, layout 04      sign-off   +0.238    0.00      +0.104    2         0      1,365,260   05_signoff.rst
    06   8399d1d, designed tree  sign-off   +0.428    0.00      +0.092    0         0      1,367,816   06_designed_clock_tree.rst
    07   44ae713, release 1.0    release    +0.428    0.00      +0.092    0         0      1,367,816   07_release.rst
+   08   2827155, release 1.0.1  release    +0.428    0.00      +0.092    0         0      1,367,816   08_release_1_0_1.rst
    ===  ======================  =========  ========  ========  ========  ========  =====  ==========  ===============================
