@@ -62,15 +62,21 @@ are ignored. Classes from ``CLASSES`` to 31 and addresses not listed read 0
 and ignore writes. Every access is answered OKAY unless a core reset catches
 it (section 4).
 
+Revision 2 adds the two defect count registers and raises the ID. Release
+1.0 reads 0 at their addresses, and both revisions are otherwise the same.
+The table below lists the registers of both.
+
 .. table:: Registers
 
    ==============  ==============  ======  ============================================================================
    Address         Name            Access  Contents
    ==============  ==============  ======  ============================================================================
-   0x000           ID              RO      0x504E5301
+   0x000           ID              RO      0x504E5301 in release 1.0, 0x504E5302 in revision 2
    0x004           PARAMS          RO      4:0 ``CLASSES``
    0x008           CONTROL         WO      0 FLUSH, 1 CLEAR_ALL; writing 1 starts the action, reads 0
    0x00C           STATUS          RW1C    sticky bits below; bit 8 FLUSH_BUSY is read-only
+   0x010           DEFECTS         RO      revision 2: 23:0 defect count of the current swath, 31:24 its swath number (section 2.1)
+   0x014           LAST_DEFECTS    RO      revision 2: DEFECTS as it stood at the end of the previous swath (section 2.1)
    0x100 + 16j+4w  CODEBOOK[j][w]  RW      codes of bands 4w to 4w+3 of class j (w = 0 to 2), band 4w+i in bits 8i+5:8i
    0x400 + 4j      CLASS_SET[j]    RW      19:0 ceiling, 27:20 factor, 29:28 shift code (k = code + 2)
    0x800 + 4j      VARIANCE[j]     RW      23:0 variance of class j; any write clears it
@@ -91,14 +97,55 @@ it (section 4).
 
 .. table:: Reset values
 
-   =========  ==========================================
-   Register   Reset value
-   =========  ==========================================
-   CODEBOOK   0
-   CLASS_SET  ceiling 0xFFFFF, factor 0x50, shift code 2
-   VARIANCE   0
-   STATUS     0
-   =========  ==========================================
+   ============  ==========================================
+   Register      Reset value
+   ============  ==========================================
+   CODEBOOK      0
+   CLASS_SET     ceiling 0xFFFFF, factor 0x50, shift code 2
+   VARIANCE      0
+   STATUS        0
+   DEFECTS       0 (revision 2)
+   LAST_DEFECTS  0 (revision 2)
+   ============  ==========================================
+
+2.1 Defect counts (revision 2)
+------------------------------
+
+A result is delivered at a ``clk`` edge at which ``m_axis_tvalid`` and
+``m_axis_tready`` are both high, and it is a defect when bit 5 of its
+``m_axis_tdata`` is 1. A delivered result with TUSER starts a swath. At
+that edge LAST_DEFECTS takes the value that DEFECTS held, the swath number
+in DEFECTS rises by 1 (modulo 256), and the count restarts at the new
+result's own defect flag. Every other delivered defect adds 1 to the count,
+which saturates at 0xFFFFFF. The swath number counts the delivered results
+with TUSER since the core reset, so software can pair the two registers and
+tell a new LAST_DEFECTS from an old one with the same count.
+
+.. table:: DEFECTS and LAST_DEFECTS
+
+   =====  ============  ====================================================================
+   Bits   Field         Contents
+   =====  ============  ====================================================================
+   23:0   count         defects delivered since the last delivered result with TUSER, that result included
+   31:24  swath number  results with TUSER delivered since the core reset, modulo 256
+   =====  ============  ====================================================================
+
+A read returns exactly the counts of the deliveries at ``clk`` edges up to
+and including the ``axil_clk`` edge of its AR handshake (ARVALID and
+ARREADY both high), and of no later one. The slave raises its request at
+that edge (edge A). The core takes the request at the next ``clk`` edge
+(A + 1) and registers the read word at A + 2, from the counts held after
+A + 1. The block registers each delivery at its own edge D and adds it to
+the counts at D + 1, so the read holds every delivery with D + 1 <= A + 1.
+A delivery at edge D is therefore seen by every read whose request is taken
+at D + 1 or later, which includes every delivery more than two core cycles
+before the request.
+
+The count of a stream's last swath stays in DEFECTS until the first result
+with TUSER of the next stream is delivered. After a FLUSH it is read once
+FLUSH_BUSY reads 0, because the FLUSH delivers the swath's last results
+first. Results that a core reset discards are never delivered and never
+counted.
 
 3 Accesses and requests that meet
 =================================
@@ -127,6 +174,11 @@ later pixel.
    CLEAR_ALL                                               as a clear of every class in one core cycle
    FLUSH against input                                     a beat may still be accepted in the cycle of the request and belongs to the flushed stream; ``s_axis_tready`` is then low until the flush ends, and the stream restarts at the next TUSER
    STATUS clear against a new event in the same cycle      the bit stays set
+   count read against deliveries (revision 2)              includes exactly the deliveries up to the ``axil_clk`` edge of the AR handshake, that edge included (section 2.1)
+   count read against a result with TUSER (revision 2)     a TUSER delivery up to the AR handshake edge is seen whole (new swath number and count in DEFECTS, the old ones in LAST_DEFECTS), a later one not at all
+   DEFECTS and LAST_DEFECTS read as a pair (revision 2)    they belong together when their swath numbers differ by 1 (modulo 256); otherwise a swath started between the two reads
+   FLUSH or CLEAR_ALL against the counts (revision 2)      the counts are unchanged; the results that a FLUSH delivers are counted in their swath as any other
+   write of DEFECTS or LAST_DEFECTS (revision 2)           answered OKAY and ignored
    ======================================================  ======================================================================================================================================================================
 
 4 Accesses caught by a reset
@@ -143,4 +195,7 @@ later pixel.
    AXI4-Lite reset during an access              ready, BVALID and RVALID fall as soon as ``axil_rst_n`` is asserted and the access gets no response; a write whose AW and W handshake completed is done whole or not at all
    master valid signals in an AXI4-Lite reset    the master drives its valid signals low while ``axil_rst_n`` is low, as AXI requires; a write still offered at the first two edges of the reset may be carried out whole
    access in the first cycle after a reset ends  accepted and carried out normally once the ready signals rise
+   core reset and the counts (revision 2)        DEFECTS and LAST_DEFECTS are cleared to 0 as soon as ``rst_n`` is asserted, and the next delivered result with TUSER is swath 1
+   AXI4-Lite reset and the counts (revision 2)   the counts are kept and counting goes on
+   count read in the first cycle after a reset   accepted once the ready signals rise; after a core reset it returns the counts of deliveries since the reset (0 until the first one), after an AXI4-Lite reset alone the counts as if there had been no reset
    ============================================  ==================================================================================================================================================

@@ -652,3 +652,149 @@ file, 24 of ``pre_variance``, 24 of ``loop_variance``). The testbench run
 ``same_class_runs`` plays runs of 1 to 16 same-class pixels, with input
 gaps and then back to back, and compares every variance bit-exactly with
 the reference model; it passes in the sign-off bench check of run 06.
+
+8 Revision 2: per-swath defect counts
+=====================================
+
+8.1 Function
+------------
+
+Revision 2 counts the defects of every swath in the block, so that
+software on the inspector can read the number of defects in each swath
+without reading every result word. Two read-only registers hold the count
+and swath number of the current swath (DEFECTS) and of the previous one
+(LAST_DEFECTS), and the ID reads 0x504E5302. The interface description
+(sections 2 and 2.1) gives the registers, the read timing and the outcome
+of every read that meets a delivery, a TUSER, a FLUSH or a reset.
+
+Release 1.0 stays frozen. Its RTL, testbench, scripts and routed database
+are kept as they are and are rebuilt as before. Revision 2 is made as an
+ECO on release 1.0's routed database, and its RTL and testbench changes
+are patches in ``eco/rev2`` that the build applies to a copy of the
+sources.
+
+8.2 Unit ``defect_count``
+-------------------------
+
+The counts live in one new unit, ``defect_count``, placed beside the output
+FIFO in the tracker and output region, south of the keep-out. It has the
+ports below.
+
+.. table:: Ports of ``defect_count``
+
+   =================  ===  =====  =================================================================
+   Port               Dir  Width  Description
+   =================  ===  =====  =================================================================
+   ``clk``            in   1      core clock
+   ``rst_n``          in   1      core reset, asserted asynchronously
+   ``scan_en``        in   1      test enable of the unit's clock gates
+   ``m_axis_tvalid``  in   1      the output register that drives the port
+   ``m_axis_tready``  in   1      the port, into one flop and no logic
+   ``m_axis_tuser``   in   1      the output register that drives the port
+   ``result_defect``  in   1      bit 5 of ``m_axis_tdata``
+   ``cfg_valid``      in   1      configuration bus, as for the classifier and the tracker
+   ``cfg_write``      in   1
+   ``cfg_addr``       in   10     address bits 11:2
+   ``cfg_rdata``      out  32     registered read word, 0 unless a read addresses DEFECTS or LAST_DEFECTS
+   =================  ===  =====  =================================================================
+
+``m_axis_tready`` arrives 3.1 ns into the cycle and already ends the worst
+setup path of release 1.0, the output FIFO's clock-gate enable at +0.428 ns.
+The unit therefore registers the delivery (valid, ready, TUSER and the
+defect flag) at the edge at which it happens, and updates the counts from
+that registered copy one edge later. The port net gains one flop load and
+no logic. ``control_regs`` ORs the read word into its response register
+beside the classifier's and the tracker's, so the read timing of the
+interface description follows from the two register stages.
+
+The unit holds the registers below, 100 flops in all.
+
+.. table:: Registers of ``defect_count``
+
+   =================  =====  =========================================================
+   Register           Flops  Clock
+   =================  =====  =========================================================
+   delivery register  4      ``clk``
+   current count      24     count gate, opened by a delivered defect or TUSER
+   swath number       8      swath gate, opened by a delivered TUSER
+   previous count     24     swath gate
+   previous swath     8      swath gate
+   read word          32     ``clk``
+   =================  =====  =========================================================
+
+Both gates are ``clock_gate`` wrappers of their own, with ``scan_en`` as
+test enable. Each is also open while ``rst_n`` is low, as the output stage's
+gate is. The core reset clears every flop of the unit asynchronously, like
+every other core register, and the open gates let a simulation that starts
+from power-up see that clear too, so a read in the first cycle after the
+power-up reset returns 0. The AXI4-Lite reset, FLUSH and CLEAR_ALL do not
+reach the unit.
+
+Every new flop is a scan flop on a ``clk`` chain. The release's 15 ``clk``
+chains hold 704 or 705 flops, and they must stay within 5% of one another,
+so no chain can take more than 35 of the 100 new flops. The new flops are
+therefore spread over at least three of the nearest ``clk`` chains. Chain
+15, on ``axil_clk``, is unchanged.
+
+8.3 ECO method
+--------------
+
+The ECO is a script on release 1.0's routed database, which the build
+rebuilds from the frozen files. The functional change is taken from a
+synthesis of the patched copy with the release's synthesis script. The
+fan-in cones of the changed registers (the response register of
+``control_regs``, its own read word for the new ID, and every register of
+``defect_count``) are copied into the routed database, and gates that no
+longer drive anything are swept. New cells are placed with every existing
+cell locked.
+
+The ``clk`` tree has almost no free slots below its taps (62 taps, 490
+heads, fan-out limit 8). The free tap and branch slots are found by query
+before placement, and each new gate goes on a free tap slot near the output
+stage or on a new tap in a free branch slot. Every new ``clk`` pin stays
+eight cells from the port and three below its gate, and the new groups are
+balanced by sizing new cells only.
+
+Only the nets whose pins changed are routed. Every other net is held as it
+was, because the router also moves neighbouring wires and the clock trunk in
+an incremental round. The changed nets are routed in a separate session in
+which the held nets are special wiring, and their wiring is then spliced
+back. The read word crosses about 1 mm to ``control_regs`` as a full-cycle
+register-to-register path.
+
+The ECO has its own sign-off configuration (``pns_segmenter-rev2``) with
+the same locked limits and a frozen table whose start is release 1.0's
+routed database. Its own targets are listed below.
+
+.. table:: ECO targets
+
+   =================================  =========================================================
+   Target                             Value
+   =================================  =========================================================
+   existing cells moved               none
+   nets rerouted                      only the nets whose pins changed
+   ``clk`` skew                       within release 1.0's 0.158 ns
+   release 1.0 paths and the loop     every path met at sign-off in both modes and at both corners, the loop with no exception
+   scan                               15 ``clk`` chains within 5%, chain 15 unchanged
+   cells                              added, removed and resized cells reported
+   =================================  =========================================================
+
+8.4 Verification
+----------------
+
+The reference model gives both revisions (``revision`` argument, 1 by
+default), and the release's cases are unchanged by it. In revision 2 it
+counts each result as it is delivered and answers reads of DEFECTS and
+LAST_DEFECTS after every result triggered before the read, as it answers
+every other register. The testbench plays its reads with no result in
+flight, where this is exact.
+
+The testbench patch of ``eco/rev2`` keeps every check of release 1.0 and
+counts the delivered results itself. Every read of DEFECTS or LAST_DEFECTS
+is judged exactly against the counts at the edge of its AR handshake, and
+the runs must include reads on which a delivery at that edge, and one at
+the next edge, change the value. A unit testbench of ``defect_count``
+covers the saturation at 0xFFFFFF and the wrap of the swath number at 256,
+which the top-level runs can't reach. The four-state reset check of the
+patched copy reads DEFECTS and LAST_DEFECTS first after the power-up reset
+and after a reset of the core alone, and requires 0 with no unknown bit.

@@ -22,11 +22,14 @@ BANDS       = 12
 # ---------------------------------------------------------------------------
 
 ID_VALUE          = 0x504E5301
+ID_VALUES         = {1: 0x504E5301, 2: 0x504E5302}
 
 ADDR_ID           = 0x000
 ADDR_PARAMS       = 0x004
 ADDR_CONTROL      = 0x008
 ADDR_STATUS       = 0x00C
+ADDR_DEFECTS      = 0x010
+ADDR_LAST_DEFECTS = 0x014
 ADDR_CODEBOOK     = 0x100
 ADDR_CLASS_SET    = 0x400
 ADDR_VARIANCE     = 0x800
@@ -46,6 +49,10 @@ STICKY_BITS       = 0x1F
 RESET_CEILING     = 0xFFFFF
 RESET_FACTOR      = 0x50
 RESET_SHIFT_CODE  = 2
+
+# Revision 2 defect counts
+COUNT_LIMIT       = 0xFFFFFF
+SWATH_NUMBERS     = 256
 
 # ---------------------------------------------------------------------------
 # Transform and bands
@@ -159,8 +166,11 @@ class Result(namedtuple("Result", "class_id flag sq variance tlast tuser positio
 
 class Segmenter:
 
-    def __init__(self, classes=CLASSES):
+    def __init__(self, classes=CLASSES, revision=1):
+        if revision not in ID_VALUES:
+            raise ValueError(f"unknown revision {revision}")
         self.classes = classes
+        self.revision = revision
         self.results = []
         self.reads = []
         self.event = 0
@@ -195,6 +205,9 @@ class Segmenter:
         self.variance = [0] * self.classes
         self.status = 0
         self.open = False
+        self.defects = 0
+        self.swath_number = 0
+        self.last_defects = 0
 
     # Input stream
 
@@ -294,6 +307,23 @@ class Segmenter:
             class_id, flag, sq, used >> 4,
             int(column == LINE_PIXELS - 1), int(row == 0 and column == 0),
             self.position, self.event))
+        if self.revision >= 2:
+            self._count(self.results[-1])
+
+    # Defect counts
+
+    def _count(self, result):
+        # A result counts when it is delivered, which the model takes to be
+        # when it is triggered, as for every other register it answers.
+        if result.tuser:
+            self.last_defects = self._defects_word()
+            self.swath_number = (self.swath_number + 1) % SWATH_NUMBERS
+            self.defects = 0
+        if result.flag:
+            self.defects = min(self.defects + 1, COUNT_LIMIT)
+
+    def _defects_word(self):
+        return self.swath_number << 24 | self.defects
 
     # Registers
 
@@ -301,6 +331,8 @@ class Segmenter:
         address &= 0xFFC
         fixed = {ADDR_ID: "id", ADDR_PARAMS: "params", ADDR_CONTROL: "control",
                  ADDR_STATUS: "status"}
+        if self.revision >= 2:
+            fixed.update({ADDR_DEFECTS: "defects", ADDR_LAST_DEFECTS: "last_defects"})
         if address in fixed:
             return fixed[address], 0, 0
 
@@ -321,7 +353,7 @@ class Segmenter:
     def register(self, address):
         name, class_id, word = self._decode(address)
         if name == "id":
-            return ID_VALUE
+            return ID_VALUES[self.revision]
         if name == "params":
             return self.classes
         if name == "status":
@@ -335,6 +367,10 @@ class Segmenter:
                     | self.shift_code[class_id] << 28)
         if name == "variance":
             return self.variance[class_id]
+        if name == "defects":
+            return self._defects_word()
+        if name == "last_defects":
+            return self.last_defects
         return 0
 
     def read(self, address):
@@ -363,5 +399,5 @@ class Segmenter:
             self.variance[class_id] = 0
 
 
-def run(events, classes=CLASSES):
-    return Segmenter(classes).run(events)
+def run(events, classes=CLASSES, revision=1):
+    return Segmenter(classes, revision).run(events)
