@@ -7,7 +7,7 @@ BUILD    := build
 THREADS  ?= 8
 PYTHON   ?= python3
 
-.PHONY: all ci picture model-test cases bench-signoff unit-benches early signoff clean
+.PHONY: all ci picture model-test cases bench-signoff unit-benches early signoff signoff-rev2 clean
 
 all: place
 
@@ -22,6 +22,9 @@ all: place
 
 # Own checks: hand-off views and the class-noise loop
 -include tests/handoff.mk
+
+# Revision 2: patched copy, its synthesis and the layout ECO
+-include eco/eco.mk
 
 $(BUILD):
 	mkdir -p $(BUILD)
@@ -56,6 +59,13 @@ SIGNOFF_ARGS ?=
 signoff: gds views views-check views-check-fault checks check-floorplan check-route equivalence equivalence-copy-fault
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) loop-check loop-check-fault
+	$(MAKE) signoff-rev2
+
+# Revision 2, the ECO on release 1.0's routed layout, after the release
+signoff-rev2: rev2-layout rev2-gds rev2-route-check rev2-route-check-fault rev2-views rev2-unit-benches rev2-xcheck \
+              rev2-bench-faults rev2-equivalence
+	signoff run $(REV2_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) rev2-loop-check
 
 # Layout pictures for the README, coloured by unit, from the latest stage's
 # DEF. A small copy is written beside PICTURE with _small in its name.
@@ -69,7 +79,9 @@ picture:
 # Continuous integration. The loop check reads the views' own extraction,
 # since CI runs no sign-off extraction.
 ci: model-test bench-signoff unit-benches xcheck xcheck-fault check-floorplan-cases place check-floorplan early scan-sim \
-    scan-sim-fault eco check-route equivalence equivalence-copy-fault views views-check views-check-fault
+    scan-sim-fault eco check-route equivalence equivalence-copy-fault views views-check views-check-fault \
+    rev2-synth rev2-bench-signoff rev2-unit-benches rev2-xcheck rev2-layout rev2-route-check rev2-route-check-fault \
+    rev2-equivalence
 	$(MAKE) loop-check loop-check-fault LOOP_SPEF=$(VIEW_DIR)/$(DESIGN)_slow.spef
 
 clean:
