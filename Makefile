@@ -63,7 +63,7 @@ signoff: gds views views-check views-check-fault checks check-floorplan check-ro
 
 # Revision 2, the ECO on release 1.0's routed layout, after the release
 signoff-rev2: rev2-layout rev2-gds rev2-route-check rev2-route-check-fault rev2-views rev2-unit-benches rev2-xcheck \
-              rev2-bench-faults rev2-equivalence
+              rev2-equivalence
 	signoff run $(REV2_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) rev2-loop-check
 

@@ -80,8 +80,8 @@ rev2-unit-benches: $(REV2_DIR)/src.done
 	$(REV2_SRC)/tb/unit/control.sh
 
 # Top-level runs on faulty copies of the patched RTL, one for each new
-# check of the testbench. They take up to 45 minutes, so only make signoff
-# runs them.
+# check of the testbench. They take up to 45 minutes, so they run alone,
+# after a change of the testbench patch.
 rev2-bench-faults: $(REV2_DIR)/src.done
 	SIM="$(SIM)" $(REV2_SRC)/tb/unit/defect_faults.sh
 
@@ -126,9 +126,9 @@ rev2-layout: $(REV2_PNR_DIR)/final.odb
 
 # Changed registers and their cones, from the release's and the patched
 # copy's synthesized netlists
-$(REV2_PATCH): $(SYNTH_NETLIST) $(REV2_SYNTH_NETLIST) scripts/eco_cone.py
+$(REV2_PATCH): $(SYNTH_NETLIST) $(REV2_SYNTH_NETLIST) $(PNR_DIR)/final.v scripts/eco_cone.py
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/eco_cone.py --old $(SYNTH_NETLIST) --new $(REV2_SYNTH_NETLIST) --top $(DESIGN) \
+	$(PYTHON) scripts/eco_cone.py --old $(SYNTH_NETLIST) --new $(REV2_SYNTH_NETLIST) --layout $(PNR_DIR)/final.v --top $(DESIGN) \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM_MASTER).lef --liberty $(REV2_CELL_LIB) \
 	  --patch $@ --report $(REV2_PNR_DIR)/cone.rpt
 

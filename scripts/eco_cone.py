@@ -519,6 +519,8 @@ def main():
     parser.add_argument("--prefix", default="rev2", help="stem of new cell and net names")
     parser.add_argument("--reuse_support", type=int, default=4,
                         help="nets of this many leaves or fewer are taken from the old netlist where equal")
+    parser.add_argument("--layout", required=True,
+                        help="netlist of the release's routed layout, in which a reused net must compute the same")
     parser.add_argument("--patch", required=True, help="Tcl list file of the edits")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -529,9 +531,13 @@ def main():
         old = Flat(Parser(stream.read()).modules(), args.top, directions)
     with open(args.new) as stream:
         new = Flat(Parser(stream.read()).modules(), args.top, directions)
+    with open(args.layout) as stream:
+        layout = Flat(Parser(stream.read()).modules(), args.top, directions)
     functions = liberty_functions(args.liberty)
     old_values = Values(old, functions)
     new_values = Values(new, functions)
+    layout_values = Values(layout, functions)
+    layout_nets = {driver: net for net, driver in layout.drivers.items()}
 
     # Registers and gates whose inputs differ, and new ones
     added = []
@@ -578,6 +584,13 @@ def main():
         candidates = []
         for old_net in reuse.get(key, []):
             name, pin = old.drivers[old_net]
+            # Layout repair rebuffers with inverters and moves loads between
+            # copies of a signal, so a gate of the synthesized netlist can
+            # compute another function in the layout. Only a net that the
+            # layout computes the same is reused.
+            layout_net = layout_nets.get((name, pin))
+            if layout_net is None or layout_values.of(layout_net) != new_values.of(net):
+                continue
             candidates.append(["port", pin] if name == "port" else [layout_name(name), pin])
         return candidates or None
 

@@ -123,7 +123,7 @@ except = [
 # ---------------------------------------------------------------------------
 
 # No cell of the release moves, only the nets whose pins changed are
-# routed (the 784 nets that the ECO stage lists in changed_nets.txt), and
+# routed (the 785 nets that the ECO stage lists in changed_nets.txt), and
 # the clk skew stays within release 1.0's.
 [[goal]]
 figure = "cells_moved"
@@ -131,7 +131,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 784
+max    = 785
 
 [[goal]]
 figure = "clock_skew_ns"
