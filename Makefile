@@ -7,7 +7,7 @@ BUILD    := build
 THREADS  ?= 8
 PYTHON   ?= python3
 
-.PHONY: all ci picture model-test cases bench-signoff unit-benches early signoff signoff-rev2 clean
+.PHONY: all ci picture picture-rev2 model-test cases bench-signoff unit-benches early signoff signoff-rev2 rev2-scan-sim clean
 
 all: place
 
@@ -63,9 +63,13 @@ signoff: gds views views-check views-check-fault checks check-floorplan check-ro
 
 # Revision 2, the ECO on release 1.0's routed layout, after the release
 signoff-rev2: rev2-layout rev2-gds rev2-route-check rev2-route-check-fault rev2-views rev2-unit-benches rev2-xcheck \
-              rev2-equivalence
+              rev2-scan-sim rev2-equivalence
 	signoff run $(REV2_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) rev2-loop-check
+
+# Scan shift through every chain of the ECO's layout
+rev2-scan-sim: $(REV2_PNR_DIR)/final.def
+	$(MAKE) scan-sim SCAN_DEF=$(REV2_PNR_DIR)/final.def SCAN_DIR=$(REV2_DIR)/scan
 
 # Layout pictures for the README, coloured by unit, from the latest stage's
 # DEF. A small copy is written beside PICTURE with _small in its name.
@@ -76,12 +80,18 @@ picture:
 	QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DEF) PICTURE=$(PICTURE) \
 	  openroad -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
 
+# Revision 2 with the ECO's new cells marked, and a zoom of the output region
+picture-rev2: $(REV2_PNR_DIR)/final.def
+	QT_QPA_PLATFORM=offscreen DEF=$(REV2_PNR_DIR)/final.def ADDED=$(REV2_PNR_DIR)/added_cells.txt \
+	  PATCH=$(REV2_PATCH) PICTURE=runs/layout_rev2.png \
+	  openroad -exit scripts/eco_picture.tcl > $(BUILD)/picture_rev2.log 2>&1
+
 # Continuous integration. The loop check reads the views' own extraction,
 # since CI runs no sign-off extraction.
 ci: model-test bench-signoff unit-benches xcheck xcheck-fault check-floorplan-cases place check-floorplan early scan-sim \
     scan-sim-fault eco check-route equivalence equivalence-copy-fault views views-check views-check-fault \
     rev2-synth rev2-bench-signoff rev2-unit-benches rev2-xcheck rev2-layout rev2-route-check rev2-route-check-fault \
-    rev2-equivalence
+    rev2-scan-sim rev2-equivalence
 	$(MAKE) loop-check loop-check-fault LOOP_SPEF=$(VIEW_DIR)/$(DESIGN)_slow.spef
 
 clean:
