@@ -11,7 +11,8 @@ Design Review of the Plan
 
 The plan was read against the requirements before design work by readers
 who had no part in it, a second reading added cases C1 and C2, and the
-reading of the clock-tree change added K1 to K4. Each row
+reading of the clock-tree change added K1 to K4, and the reading of the
+revision 2 change added E1 to E5. Each row
 gives the failing case, its severity, the fix taken into the specification,
 the testbench run or flow run that covers it, and the result on the frozen
 RTL. Bench results are from the sign-off command's bench check, whose runs
@@ -111,6 +112,37 @@ all pass.
      - Each gate drives one ``sg13g2_buf_16`` alone; gates whose registers span over 300 um are cloned by region (221 gates become 451).
      - sign-off electrical check; equivalence with each copy checked against its original
      - electrical passes (19 of 19 items); the routed netlist is proved equal to the RTL (run 06)
+
+   * - E1
+     - The incremental route of the ECO moves neighbouring wires and the clock trunk, which FIXED wiring and dont_touch don't stop, and a moved trunk shows only as changed arrivals against a skew target of 0.158 ns.
+     - high
+     - Only the changed nets are routed, in a scratch session in which every other net is special wiring, and their wiring is spliced back; the clock tree stays frozen with the new tree cells excepted; the ECO's own route check compares the rerouted nets with the changed-net list.
+     - ``make rev2-route-check`` and its failing case; sign-off frozen check and ``nets_rerouted`` goal; skew and hold at sign-off
+     - 785 nets rerouted, exactly the listed ones, and the check fails on one held net moved; frozen passes with clock tree and TopMetal1 kept (run 09)
+   * - E2
+     - 62 taps at a fan-out limit of 8 hold 490 heads, so a new gate on the nearest tap gives 10 loads, and a far slot adds a long net above the new groups.
+     - medium
+     - Free tap and branch slots found by query (six tap slots, two branch slots); the count gate on a tap slot 69 um away, the swath gate on one 317 um away, the ungated group on a new tap in a free branch slot; new groups balanced by sizing new cells only.
+     - sign-off electrical and clocks checks; the ECO's clock report of every new group's arrival
+     - every new ``clk`` pin 8 cells from the port; new groups at 1.557 to 1.592 ns against a mean of 1.573 ns at slow (run 09)
+   * - E3
+     - With gates that open only on a delivery, a reset held from power-up leaves the counters unknown, and a read in the first cycle after it returns X.
+     - medium
+     - Asynchronous clear by the core reset, and the counters' gates also open while ``rst_n`` is low.
+     - bench run ``resets`` (reads in the first cycle after each reset, alone and in mid-traffic); four-state reset check of the patched copy; unit bench fault with a synchronous clear behind closed gates
+     - pass in the sign-off bench check of revision 2 and in ``make rev2-xcheck``; the unit bench fault is caught
+   * - E4
+     - Two swaths with equal counts read the same, so a slow poll loses a swath without trace.
+     - medium
+     - An 8-bit swath number in bits 31:24 of both registers, loaded with the counts.
+     - bench run ``registers`` (case ``defects``: two consecutive swaths of 300 defects); unit bench of saturation and swath wrap
+     - pass in the sign-off bench check of revision 2; the unit bench passes and its six faults fail
+   * - E5
+     - Chain 15 holds 95 flops against 704 or 705, and 80 new flops in two chains give 745 against 704 (5.8%).
+     - low
+     - The target binds the 15 ``clk`` chains, chain 15 is unchanged, and the new flops spread over four chains.
+     - chain lengths of the ECO; scan shift simulation of the ECO's layout (``make rev2-scan-sim``)
+     - chains 11 to 14 hold 730, 729, 729 and 730 against 704 and 705 (3.7%); chain 15 holds 95; all 16 chains shift (run 09)
 
 2 Minor findings
 ================

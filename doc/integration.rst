@@ -148,3 +148,22 @@ edge. The clock gates' test enable is ``scan_en``, so every gated clock
 runs in shift. In function both test pins must be held at 0. The SRAMs are
 not on the chains and have no built-in self test enabled; their BIST ports
 are tied off.
+
+6 Revision 2
+============
+
+Revision 2 adds the per-swath defect counts (DEFECTS and LAST_DEFECTS) and
+reads ID 0x504E5302; the interface description gives the registers. It is
+an ECO on release 1.0's routed layout, so the outline, the ports, the pins
+and their order, the supply straps and the keep-out square are release
+1.0's, which the sign-off command's frozen check confirms against release
+1.0's routed database. ``make rev2-views`` writes revision 2's hand-off
+views into ``build/rev2/pnr/views/`` by the same rules as section 1, and
+checks them, the chip-level trial of the abstract included.
+
+For the chip, the views of revision 2 replace those of release 1.0 one for
+one. The timing models and the clock latencies come from the ECO's layout
+and differ from release 1.0's by a few picoseconds (run 09). The test
+program must take the new chain lengths: the 100 new scan flops lie on
+chains 11 to 14, which hold 730, 729, 729 and 730 flops, and the other
+chains are unchanged, chain 15 on ``axil_clk`` included.
