@@ -7,7 +7,7 @@ BUILD    := build
 THREADS  ?= 8
 PYTHON   ?= python3
 
-.PHONY: all ci picture picture-rev2 model-test cases bench-signoff unit-benches early signoff signoff-rev2 rev2-scan-sim clean
+.PHONY: all ci picture picture-rev2 table-rev2 model-test cases bench-signoff unit-benches early signoff signoff-rev2 rev2-scan-sim clean
 
 all: place
 
@@ -85,6 +85,16 @@ picture-rev2: $(REV2_PNR_DIR)/final.def
 	QT_QPA_PLATFORM=offscreen DEF=$(REV2_PNR_DIR)/final.def ADDED=$(REV2_PNR_DIR)/added_cells.txt \
 	  PATCH=$(REV2_PATCH) PICTURE=runs/layout_rev2.png \
 	  openroad -exit scripts/eco_picture.tcl > $(BUILD)/picture_rev2.log 2>&1
+
+# Before-and-after table of revision 2 for its run record, from both
+# sign-off reports, both loop checks and the ECO's chain report
+REV2_TABLE ?= runs/09_release_1_1_table.rst
+
+table-rev2:
+	$(PYTHON) scripts/eco_compare.py --before $(BUILD)/signoff/$(DESIGN)/report.json \
+	  --after $(BUILD)/signoff/$(REV2_CONFIG_NAME)/report.json \
+	  --loop-before $(HANDOFF_DIR)/loop_check.rpt --loop-after $(REV2_HANDOFF_DIR)/loop_check.rpt \
+	  --chains $(REV2_PNR_DIR)/reports/4_scan.chains.rpt --out $(REV2_TABLE)
 
 # Continuous integration. The loop check reads the views' own extraction,
 # since CI runs no sign-off extraction.
