@@ -114,11 +114,15 @@ rev2-xcheck: $(REV2_DIR)/src.done
 # ===========================================================================
 
 # The ECO starts from the release's routed database and writes every step's
-# database beside the next. A step reruns when its own input changes.
+# database beside the next. Each step has a content stamp, as the release's
+# stages have: it reruns when the DEF of the step before, the ECO's patch
+# or a script that it reads changes, and never on a new date alone.
 REV2_PNR_DIR  = $(REV2_DIR)/pnr
 REV2_PATCH    = $(REV2_PNR_DIR)/patch.tcl
 REV2_ECO_RUN  = ECO_START=$(PNR_DIR) ECO_DIR=$(REV2_PNR_DIR) ECO_PATCH=$(REV2_PATCH) $(PNR) flow/eco_rev2.tcl
 REV2_CELL_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+REV2_SCRIPTS  = flow/eco_rev2.tcl $(SETTINGS) $(SDC_FUNC) scripts/clock_arrivals.tcl scripts/clock_report.tcl \
+                scripts/timing_report.tcl scripts/clock_tree_report.tcl
 
 .PHONY: rev2-layout rev2-gds rev2-route-check rev2-route-check-fault
 
@@ -126,18 +130,26 @@ rev2-layout: $(REV2_PNR_DIR)/final.odb
 
 # Changed registers and their cones, from the release's and the patched
 # copy's synthesized netlists
-$(REV2_PATCH): $(SYNTH_NETLIST) $(REV2_SYNTH_NETLIST) $(PNR_DIR)/final.v scripts/eco_cone.py
-	@mkdir -p $(@D)
+$(REV2_PNR_DIR)/patch.sha: $(SYNTH_NETLIST) $(REV2_SYNTH_NETLIST) $(PNR_DIR)/final.v FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(REV2_SYNTH_NETLIST) $(PNR_DIR)/final.v scripts/eco_cone.py)
+
+$(REV2_PATCH): $(REV2_PNR_DIR)/patch.sha
 	$(PYTHON) scripts/eco_cone.py --old $(SYNTH_NETLIST) --new $(REV2_SYNTH_NETLIST) --layout $(PNR_DIR)/final.v --top $(DESIGN) \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM_MASTER).lef --liberty $(REV2_CELL_LIB) \
 	  --patch $@ --report $(REV2_PNR_DIR)/cone.rpt
 
-# Steps in order, each from the database of the one before
-$(REV2_PNR_DIR)/1_patch.odb: $(PNR_DIR)/final.odb $(REV2_PATCH) flow/eco_rev2.tcl
-$(REV2_PNR_DIR)/2_place.odb: $(REV2_PNR_DIR)/1_patch.odb
-$(REV2_PNR_DIR)/3_clock.odb: $(REV2_PNR_DIR)/2_place.odb
-$(REV2_PNR_DIR)/4_scan.odb: $(REV2_PNR_DIR)/3_clock.odb
-$(REV2_PNR_DIR)/5_route_input.odb: $(REV2_PNR_DIR)/4_scan.odb
+# Steps in order, each from the database of the one before; the stamp reads
+# that database's DEF
+$(REV2_PNR_DIR)/1_patch.sha: $(PNR_DIR)/final.odb $(REV2_PATCH) FORCE
+	$(call stamp,$(PNR_DIR)/final.def $(REV2_PATCH) $(REV2_SCRIPTS))
+$(REV2_PNR_DIR)/2_place.sha: $(REV2_PNR_DIR)/1_patch.odb FORCE
+	$(call stamp,$(REV2_PNR_DIR)/1_patch.def $(REV2_SCRIPTS))
+$(REV2_PNR_DIR)/3_clock.sha: $(REV2_PNR_DIR)/2_place.odb FORCE
+	$(call stamp,$(REV2_PNR_DIR)/2_place.def $(REV2_SCRIPTS))
+$(REV2_PNR_DIR)/4_scan.sha: $(REV2_PNR_DIR)/3_clock.odb FORCE
+	$(call stamp,$(REV2_PNR_DIR)/3_clock.def $(REV2_SCRIPTS))
+$(REV2_PNR_DIR)/5_route_input.sha: $(REV2_PNR_DIR)/4_scan.odb FORCE
+	$(call stamp,$(REV2_PNR_DIR)/4_scan.def $(REV2_SCRIPTS))
 
 REV2_STEP_1_patch       = patch
 REV2_STEP_2_place       = place
@@ -145,28 +157,41 @@ REV2_STEP_3_clock       = clock
 REV2_STEP_4_scan        = scan
 REV2_STEP_5_route_input = route
 
-$(REV2_PNR_DIR)/%.odb: flow/eco_rev2.tcl
+$(REV2_PNR_DIR)/%.odb: $(REV2_PNR_DIR)/%.sha
 	ECO_STEP=$(REV2_STEP_$*) $(REV2_ECO_RUN) > $(REV2_PNR_DIR)/$*.log 2>&1 \
 	  || { tail -20 $(REV2_PNR_DIR)/$*.log; exit 1; }
 
 # The changed nets are routed in a scratch session in which every other net
 # is held as special wiring, and their wiring goes back into the patched DEF
 # with the places of the new cells that the session moved for pin access.
-$(REV2_PNR_DIR)/6_scratch.def: $(REV2_PNR_DIR)/5_route_input.odb
+$(REV2_PNR_DIR)/6_scratch.sha: $(REV2_PNR_DIR)/5_route_input.odb FORCE
+	$(call stamp,$(REV2_PNR_DIR)/5_route_input.def $(REV2_SCRIPTS))
+
+$(REV2_PNR_DIR)/6_scratch.def: $(REV2_PNR_DIR)/6_scratch.sha
 	ECO_STEP=scratch $(REV2_ECO_RUN) > $(REV2_PNR_DIR)/6_scratch.log 2>&1 \
 	  || { tail -20 $(REV2_PNR_DIR)/6_scratch.log; exit 1; }
 
-$(REV2_PNR_DIR)/7_spliced.def: $(REV2_PNR_DIR)/6_scratch.def scripts/splice_routes.py
-	$(PYTHON) scripts/splice_routes.py --patched $(REV2_PNR_DIR)/5_route_input.def --routed $< \
+$(REV2_PNR_DIR)/7_spliced.sha: $(REV2_PNR_DIR)/6_scratch.def FORCE
+	$(call stamp,$(REV2_PNR_DIR)/5_route_input.def $< $(REV2_PNR_DIR)/changed_nets.txt \
+	  $(REV2_PNR_DIR)/moved_cells.txt scripts/splice_routes.py)
+
+$(REV2_PNR_DIR)/7_spliced.def: $(REV2_PNR_DIR)/7_spliced.sha
+	$(PYTHON) scripts/splice_routes.py --patched $(REV2_PNR_DIR)/5_route_input.def --routed $(REV2_PNR_DIR)/6_scratch.def \
 	  --changed $(REV2_PNR_DIR)/changed_nets.txt --moved $(REV2_PNR_DIR)/moved_cells.txt --out $@
 
-$(REV2_PNR_DIR)/final.odb $(REV2_PNR_DIR)/final.def $(REV2_PNR_DIR)/final.v &: $(REV2_PNR_DIR)/7_spliced.def
+$(REV2_PNR_DIR)/8_finish.sha: $(REV2_PNR_DIR)/7_spliced.def FORCE
+	$(call stamp,$< $(REV2_SCRIPTS))
+
+$(REV2_PNR_DIR)/final.odb $(REV2_PNR_DIR)/final.def $(REV2_PNR_DIR)/final.v &: $(REV2_PNR_DIR)/8_finish.sha
 	ECO_STEP=finish $(REV2_ECO_RUN) > $(REV2_PNR_DIR)/8_finish.log 2>&1 \
 	  || { tail -20 $(REV2_PNR_DIR)/8_finish.log; exit 1; }
 
 rev2-gds: $(REV2_PNR_DIR)/final.gds
 
-$(REV2_PNR_DIR)/final.gds: $(REV2_PNR_DIR)/final.def scripts/merge_gds.py
+$(REV2_PNR_DIR)/gds.sha: $(REV2_PNR_DIR)/final.def FORCE
+	$(call stamp,$(REV2_PNR_DIR)/final.def scripts/merge_gds.py)
+
+$(REV2_PNR_DIR)/final.gds: $(REV2_PNR_DIR)/gds.sha
 	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(REV2_PNR_DIR)/final.def \
 	  --lyt $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM_MASTER).lef \
