@@ -14,3 +14,19 @@ pns_segmenter,setup_slack_ns,0.427983
 pns_segmenter,synth_cells,67677
 pns_segmenter,timed_endpoints,51338
 pns_segmenter,wire_length_um,3.92359e+06
+pns_segmenter-rev2,bench_latency_cycles,21
+pns_segmenter-rev2,bench_pixels_per_kcycle,1000
+pns_segmenter-rev2,cell_area_um2,1.37717e+06
+pns_segmenter-rev2,cells_added_removed_resized,619
+pns_segmenter-rev2,core_area_um2,2.80772e+06
+pns_segmenter-rev2,die_area_um2,2.88305e+06
+pns_segmenter-rev2,excepted_endpoints,412
+pns_segmenter-rev2,exceptions,6
+pns_segmenter-rev2,hold_slack_ns,0.091757
+pns_segmenter-rev2,multicycles,3
+pns_segmenter-rev2,period_ns,6.25
+pns_segmenter-rev2,power_mw,75.4645
+pns_segmenter-rev2,setup_slack_ns,0.163465
+pns_segmenter-rev2,synth_cells,67832
+pns_segmenter-rev2,timed_endpoints,51942
+pns_segmenter-rev2,wire_length_um,4.01468e+06
