@@ -120,7 +120,10 @@ SRAM_MASTER    = RM_IHPSG13_1P_256x32_c2_bm_bist
 SRAM_DIR       = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 KLAYOUT_PYTHON = $(or $(PYTHON_EXE),$(PYTHON))
 
-$(PNR_DIR)/final.gds: $(PNR_DIR)/8_eco.odb scripts/merge_gds.py
+$(PNR_DIR)/gds.sha: $(PNR_DIR)/8_eco.odb FORCE
+	$(call stamp,$(PNR_DIR)/final.def scripts/merge_gds.py)
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/gds.sha
 	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(PNR_DIR)/final.def \
 	  --lyt $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM_MASTER).lef \
@@ -141,21 +144,29 @@ views: $(addprefix $(VIEW_BASE),.gds .lef .v _slow.lib _fast.lib _slow.spef _typ
 # The routed stage writes these beside its database.
 $(PNR_DIR)/final.odb $(PNR_DIR)/final.v: $(PNR_DIR)/8_eco.odb ;
 
-$(VIEW_BASE).gds: $(VIEW_LAYOUT)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
+# Content stamps of the views: the layout's DEF, netlist and GDS, the
+# constraints and the scripts. A view is written again when they change.
+VIEW_STAMP = $(VIEW_WORK)/views.sha
 
-$(VIEW_BASE).v: $(VIEW_LAYOUT)/final.v
-	@mkdir -p $(@D)
-	cp $< $@
+$(VIEW_STAMP): $(VIEW_LAYOUT)/final.odb $(VIEW_LAYOUT)/final.gds FORCE
+	$(call stamp,$(VIEW_LAYOUT)/final.def $(VIEW_LAYOUT)/final.v $(VIEW_LAYOUT)/final.gds $(SDC_FUNC) $(SDC_SHIFT) \
+	  flow/views.tcl flow/abstract.tcl)
 
-$(VIEW_BASE)_typ.spef: $(VIEW_LAYOUT)/final.odb flow/views.tcl
+$(VIEW_BASE).gds: $(VIEW_STAMP)
+	@mkdir -p $(@D)
+	cp $(VIEW_LAYOUT)/final.gds $@
+
+$(VIEW_BASE).v: $(VIEW_STAMP)
+	@mkdir -p $(@D)
+	cp $(VIEW_LAYOUT)/final.v $@
+
+$(VIEW_BASE)_typ.spef: $(VIEW_STAMP)
 	@mkdir -p $(VIEW_WORK)
 	VIEW_STEP=extract $(VIEW_RUN) > $(VIEW_WORK)/extract.log 2>&1 \
 	  || { tail -20 $(VIEW_WORK)/extract.log; exit 1; }
 
 # Abstract with the keep-out open below TopMetal1 and antenna figures
-$(VIEW_BASE).lef: $(VIEW_LAYOUT)/final.odb flow/views.tcl flow/abstract.tcl
+$(VIEW_BASE).lef: $(VIEW_STAMP)
 	@mkdir -p $(VIEW_WORK)
 	VIEW_STEP=abstract $(VIEW_RUN) > $(VIEW_WORK)/abstract.log 2>&1 \
 	  || { tail -20 $(VIEW_WORK)/abstract.log; exit 1; }
@@ -172,17 +183,16 @@ $(VIEW_BASE)_slow.spef $(VIEW_BASE)_fast.spef: $(VIEW_BASE)_%.spef: $(VIEW_BASE)
 	@mv $@.partial $@
 
 # Liberty from the function constraints without set_driving_cell
-$(VIEW_WORK)/model.sdc: $(SDC_FUNC)
+$(VIEW_WORK)/model.sdc: $(VIEW_STAMP)
 	@mkdir -p $(@D)
-	grep -v "^set_driving_cell" $< > $@
+	grep -v "^set_driving_cell" $(SDC_FUNC) > $@
 
-$(VIEW_BASE)_%.lib: $(VIEW_LAYOUT)/final.odb $(VIEW_BASE)_%.spef $(VIEW_WORK)/model.sdc flow/views.tcl
+$(VIEW_BASE)_%.lib: $(VIEW_STAMP) $(VIEW_BASE)_%.spef $(VIEW_WORK)/model.sdc
 	VIEW_STEP=liberty VIEW_CORNER=$* VIEW_SDC=$(VIEW_WORK)/model.sdc $(VIEW_RUN) > $(VIEW_WORK)/liberty_$*.log 2>&1 \
 	  || { tail -20 $(VIEW_WORK)/liberty_$*.log; exit 1; }
 
-$(VIEW_BASE)_%.sdc: constraints/$(DESIGN).%.sdc $(VIEW_LAYOUT)/final.odb $(addprefix $(VIEW_BASE),_slow.spef _typ.spef _fast.spef) \
-                    flow/views.tcl
-	VIEW_STEP=constraints VIEW_MODE=$* VIEW_SDC=$< $(VIEW_RUN) > $(VIEW_WORK)/constraints_$*.log 2>&1 \
+$(VIEW_BASE)_%.sdc: $(VIEW_STAMP) $(addprefix $(VIEW_BASE),_slow.spef _typ.spef _fast.spef)
+	VIEW_STEP=constraints VIEW_MODE=$* VIEW_SDC=constraints/$(DESIGN).$*.sdc $(VIEW_RUN) > $(VIEW_WORK)/constraints_$*.log 2>&1 \
 	  || { tail -20 $(VIEW_WORK)/constraints_$*.log; exit 1; }
 
 # ---------------------------------------------------------------------------
