@@ -191,7 +191,11 @@ with them on a copy of the build of section 2 gave the same routed DEF
 comparison finds identical to the release's (the files differ in their
 header's date). A new date on the scripts or DEFs then reran no step, and
 a changed splice script reran the splice alone, whose DEF was unchanged.
-The release's GDS merge and view rules still follow file dates.
+The GDS merge and the hand-off views got content stamps next (commit
+528a36c). Written again with them on the same copy, the views of both
+layouts were byte for byte the same as before, but for the GDS copies,
+whose header holds the date; a new date on the views script and the
+routed DEF then rewrote none.
 
 What run 07 leaves unchecked still holds: the kit's extra DRC rules and
 metal density, and the clock tree's insertion and skew aims (insertion
