@@ -161,7 +161,9 @@ in ``make signoff`` passed with the figures of run 08.
 ========================
 
 ``.ci/run`` on a clean clone of commit 3d4c036 with an empty HOME, at
-``THREADS=4`` beside the runs above, passed in 27 minutes, within its
+``THREADS=4`` beside the runs above, passed in 27 minutes. On a clean
+clone of commit 528a36c (the content stamps of section 7) at the default
+``THREADS=8``, alone on the machine, it passed in 20 minutes, within its
 30-minute aim. It adds to release 1.0.1's CI the patched copy's synthesis
 and bench sign-off, its unit benches and four-state reset check, the ECO
 through routing with its route check and failing case, the scan shift
