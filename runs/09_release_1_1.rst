@@ -202,3 +202,14 @@ routed DEF then rewrote none.
 What run 07 leaves unchecked still holds: the kit's extra DRC rules and
 metal density, and the clock tree's insertion and skew aims (insertion
 1.651 ns against 1.5 ns).
+
+8 After the release
+===================
+
+A clean clone of commit 658dd16, which holds the content stamps of
+section 7, ran ``make signoff THREADS=8`` in 37 minutes: SIGNOFF PASS for
+``pns_segmenter`` (30 checks, record included) and for
+``pns_segmenter-rev2`` (31 checks, record included), both loop checks,
+the route check and both equivalence runs (eqcheck exit 0). The routed
+DEFs are byte for byte release 1.0's (``e81aacad...e2403ea5``) and
+revision 2's (``a5179e5c...da90f1``).
