@@ -37,7 +37,7 @@ database and GDS, the route check and its failing case, the views and
 their check with the chip-level trial and its failing cases, the unit
 benches with their faults, the four-state reset simulation, the scan shift
 simulation of the ECO's layout, equivalence of the ECO's routed netlist
-with the patched RTL (eqcheck exit 0), the sign-off command on
+with the patched RTL (the equivalence tool exits 0), the sign-off command on
 ``signoff/pns_segmenter_rev2.toml`` (SIGNOFF PASS, 30 checks) and the loop
 check of the ECO's layout with its failing case. Revision 2's routed DEF
 has sha256 ``a5179e5c...da90f1``, and ``make picture-rev2`` drew the same
@@ -210,6 +210,6 @@ A clean clone of commit 658dd16, which holds the content stamps of
 section 7, ran ``make signoff THREADS=8`` in 37 minutes: SIGNOFF PASS for
 ``pns_segmenter`` (30 checks, record included) and for
 ``pns_segmenter-rev2`` (31 checks, record included), both loop checks,
-the route check and both equivalence runs (eqcheck exit 0). The routed
+the route check and both equivalence runs (the equivalence tool exits 0). The routed
 DEFs are byte for byte release 1.0's (``e81aacad...e2403ea5``) and
 revision 2's (``a5179e5c...da90f1``).
