@@ -215,9 +215,9 @@ clock-report: $(PNR_DIR)/8_eco.odb
 # Route check
 # ---------------------------------------------------------------------------
 
-# Fails on a fault of the routed design that signoff/pending does not list.
+# Fails on a fault of the routed design that tb/pending does not list.
 check-route: $(PNR_DIR)/8_eco.odb
 	$(PNR) scripts/route_checks.tcl > $(PNR_DIR)/route_checks.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/route_checks.log; exit 1; }
 	$(PYTHON) scripts/check_route.py --report $(PNR_DIR)/reports/route_checks.txt \
-	  --log $(PNR_DIR)/route_checks.log --pending signoff/pending
+	  --log $(PNR_DIR)/route_checks.log --pending tb/pending

@@ -49,10 +49,10 @@ def read_counts(report, log):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Fail on faults of the routed design that signoff/pending does not list.")
+    parser = argparse.ArgumentParser(description="Fail on faults of the routed design that tb/pending does not list.")
     parser.add_argument("--report", type=Path, required=True)
     parser.add_argument("--log", type=Path, required=True)
-    parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
+    parser.add_argument("--pending", type=Path, default=Path("tb/pending"))
     args = parser.parse_args()
 
     if not args.report.exists() or not args.log.exists():
