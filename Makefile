@@ -7,7 +7,7 @@ BUILD    := build
 THREADS  ?= 8
 PYTHON   ?= python3
 
-.PHONY: all ci picture picture-rev2 table-rev2 model-test cases bench-signoff unit-benches early signoff signoff-rev2 rev2-scan-sim clean
+.PHONY: all ci picture picture-rev2 table-rev2 model-test cases bench-signoff unit-benches early signoff signoff-rev2 signoff-lp rev2-scan-sim picture-lp clean
 
 all: place
 
@@ -25,6 +25,9 @@ all: place
 
 # Revision 2: patched copy, its synthesis and the layout ECO
 -include eco/eco.mk
+
+# Release 1.2: power recovery on revision 2's layout
+-include eco/power.mk
 
 $(BUILD):
 	mkdir -p $(BUILD)
@@ -60,12 +63,19 @@ signoff: gds views views-check views-check-fault checks check-floorplan check-ro
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) loop-check loop-check-fault
 	$(MAKE) signoff-rev2
+	$(MAKE) signoff-lp
 
 # Revision 2, the ECO on release 1.0's routed layout, after the release
 signoff-rev2: rev2-layout rev2-gds rev2-route-check rev2-route-check-fault rev2-views rev2-unit-benches rev2-xcheck \
               rev2-scan-sim rev2-equivalence
 	signoff run $(REV2_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) rev2-loop-check
+
+# Release 1.2, the power recovery ECO on revision 2's routed layout, after
+# revision 2
+signoff-lp: lp-layout lp-gds lp-route-check lp-route-check-fault lp-views lp-scan-sim lp-equivalence
+	signoff run $(LP_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) lp-loop-check
 
 # Scan shift through every chain of the ECO's layout
 rev2-scan-sim: $(REV2_PNR_DIR)/final.def
@@ -86,6 +96,12 @@ picture-rev2: $(REV2_PNR_DIR)/final.def
 	  PATCH=$(REV2_PATCH) PICTURE=runs/layout_rev2.png \
 	  openroad -exit scripts/eco_picture.tcl > $(BUILD)/picture_rev2.log 2>&1
 
+# Release 1.2 with the resized cells marked
+picture-lp: $(LP_PNR_DIR)/final.def
+	QT_QPA_PLATFORM=offscreen DEF=$(LP_PNR_DIR)/final.def ADDED=$(LP_PNR_DIR)/resized_total.txt PATCH=/dev/null \
+	  MARKED_LABEL="cells resized by the ECO" KEPT_LABEL="revision 2 cells" ZOOM=0 PICTURE=runs/layout_lp.png \
+	  openroad -exit scripts/eco_picture.tcl > $(BUILD)/picture_lp.log 2>&1
+
 # Before-and-after table of revision 2 for its run record, from both
 # sign-off reports, both loop checks and the ECO's chain report
 REV2_TABLE ?= runs/09_release_1_1_table.rst
@@ -101,7 +117,7 @@ table-rev2:
 ci: model-test bench-signoff unit-benches xcheck xcheck-fault check-floorplan-cases place check-floorplan early scan-sim \
     scan-sim-fault eco check-route equivalence equivalence-copy-fault views views-check views-check-fault \
     rev2-synth rev2-bench-signoff rev2-unit-benches rev2-xcheck rev2-layout rev2-route-check rev2-route-check-fault \
-    rev2-scan-sim rev2-equivalence
+    rev2-scan-sim rev2-equivalence lp-layout lp-route-check lp-route-check-fault lp-equivalence
 	$(MAKE) loop-check loop-check-fault LOOP_SPEF=$(VIEW_DIR)/$(DESIGN)_slow.spef
 
 clean:

@@ -83,7 +83,7 @@ def main():
     listed = {}
     for line in open(args.changed):
         words = line.split()
-        if words and not line.startswith("#"):
+        if words and not line.startswith("#") and listed.get(words[0], "access") == "access":
             listed[words[0]] = words[1]
 
     release, _ = wiring(args.release)
@@ -94,10 +94,14 @@ def main():
             rerouted.add(name)
 
     unlisted = sorted(rerouted - set(listed))
-    untouched = sorted(name for name in set(listed) - rerouted)
+    # A net released only to clear a pin's access may come back on its old
+    # wiring.
+    untouched = sorted(name for name in set(listed) - rerouted if listed[name] != "access")
+    kept = sorted(name for name in set(listed) - rerouted if listed[name] == "access")
     unrouted = sorted(name for name in listed if listed[name] != "removed" and name in eco
                       and not eco[name] and pin_counts.get(name, 0) > 1)
-    print(f"eco routes: {len(rerouted)} nets with changed wiring, {len(listed)} listed as changed")
+    print(f"eco routes: {len(rerouted)} nets with changed wiring, {len(listed)} listed as changed, "
+          f"{len(kept)} of them released for access and back on their old wiring")
     for name in unlisted[:20]:
         print(f"eco routes: rerouted but not listed: {name}")
     for name in untouched[:20]:

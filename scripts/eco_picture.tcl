@@ -46,7 +46,7 @@ foreach line [split [read $stream] \n] {
 close $stream
 set stream [open $::env(ADDED)]
 foreach line [split [read $stream] \n] {
-  if {$line ne "" && ![string match "*fill*" [lindex $line 2]]} {
+  if {$line ne "" && [string index $line 0] ne "#" && ![string match "*fill*" [lindex $line 2]]} {
     dict set added [lindex $line 0] 1
   }
 }
@@ -88,9 +88,9 @@ proc save_picture {path area width font_size} {
   gui::clear_labels
   set y [expr {$bottom - $pitch}]
   add_label -position [list $left $y] -anchor "left center" -size $font_size \
-    -color [dict get $colour_of new] "\u25a0 new cells of the ECO ([dict get $counts new])"
+    -color [dict get $colour_of new] "\u25a0 $::marked_label ([dict get $counts new])"
   add_label -position [list [expr {$left + ($right - $left) / 2}] $y] -anchor "left center" -size $font_size \
-    -color [dict get $colour_of kept] "\u25a0 release cells"
+    -color [dict get $colour_of kept] "\u25a0 $::kept_label"
   set y [expr {$y - $pitch}]
   add_label -position [list $left $y] -anchor "left center" -size $font_size \
     -color [dict get $colour_of sram] "\u25a0 SRAM"
@@ -102,6 +102,11 @@ proc save_picture {path area width font_size} {
     error "picture: $path was not written"
   }
 }
+
+# Legend of the marked and the other cells, for an ECO that resizes
+# rather than adds
+set marked_label [expr {[info exists ::env(MARKED_LABEL)] ? $::env(MARKED_LABEL) : "new cells of the ECO"}]
+set kept_label   [expr {[info exists ::env(KEPT_LABEL)] ? $::env(KEPT_LABEL) : "release cells"}]
 
 set picture      $::env(PICTURE)
 set zoom_picture [file rootname $picture]_zoom[file extension $picture]
@@ -120,6 +125,8 @@ set draw {
   gui::set_display_controls "Misc/Module view" visible true
   gui::set_display_controls "Misc/Labels" visible true
   save_picture $picture      $full_area 1600 12
-  save_picture $zoom_picture $zoom_area 1000 12
+  if {![info exists ::env(ZOOM)] || $::env(ZOOM)} {
+    save_picture $zoom_picture $zoom_area 1000 12
+  }
 }
 gui::show $draw false
