@@ -550,7 +550,8 @@ common arrival, and eight cells of at least 0.13 ns each at the slow
 corner, with a 1.4 mm trunk net from a pin on the south edge, leave no
 room below it. Clock power rose from 17.7 to 20.5 mW against the stock
 tree, because the tree is built of strong cells and pads small groups with
-368 delay cells to the common arrival.
+368 delay cells to the common arrival. Release 1.2 recovers 4.1 mW of it
+by smaller leaves and gate buffers at unchanged arrivals (section 9).
 
 6.5 Scan
 --------
@@ -798,3 +799,180 @@ covers the saturation at 0xFFFFFF and the wrap of the swath number at 256,
 which the top-level runs can't reach. The four-state reset check of the
 patched copy reads DEFECTS and LAST_DEFECTS first after the power-up reset
 and after a reset of the core alone, and requires 0 with no unknown bit.
+
+9 Release 1.2: power recovery
+=============================
+
+Release 1.2 is revision 2 with less power. It is an ECO on release 1.1's
+routed database that resizes clock-tree cells in place, changes no function
+and moves no cell, so the ID stays 0x504E5302 and the testbench is release
+1.1's.
+
+9.1 Where the power goes
+------------------------
+
+Release 1.1 takes 75.46 mW on the sustained workload at the typical
+corner. The table below splits it by group from the sign-off command's
+power of each instance (``scripts/power_groups.py``, run 10, section 1).
+
+.. table:: Power of release 1.1 by group
+
+   ==========================  =========  ===============  ================  ============
+   Group                       Cells      Internal (mW)    Switching (mW)    Total (mW)
+   ==========================  =========  ===============  ================  ============
+   Registers                   10,759     32.57            2.12              34.70
+   SRAMs                       10         10.00            0.03              10.03
+   Clock gates                 453        1.47             0.28              1.74
+   Clock-tree cells            2,670      10.54            8.38              18.92
+   Rest of the logic           150,246    3.68             6.39              10.08
+   ==========================  =========  ===============  ================  ============
+
+Register power is almost all the flops' own clock pins, which no resizing
+reaches. The tree's internal power sits in its strong cells: 1,243
+``sg13g2_buf_8`` leaves take 8.65 mW, 63 ``sg13g2_buf_16`` taps 2.66 mW
+and 113 ``sg13g2_buf_16`` gate buffers 1.09 mW. A leaf drives a median of
+35 fF and eight registers with 51 ps of slew at the slow corner. In the
+kit's Liberty a step from ``sg13g2_buf_8`` to ``sg13g2_buf_4``, or from
+``sg13g2_buf_16`` to ``sg13g2_buf_8``, halves a cell's internal energy per
+cycle and takes 4.9 or 8.5 fF off its driver's net, while the register's
+clock-pin energy does not grow with a slower edge. The tree cells are
+therefore the place to recover power, and the leaves the largest part.
+
+Resizing changes arrivals, and the chip balances four segmenters against
+the views' latencies, so every move is held to the arrival of the clock
+pins below it. Taken all at once, ``sg13g2_buf_4`` leaves would move the
+latest arrivals by up to 96 ps and the skew from 0.156 to 0.23 ns, and
+smaller taps would put every register of their branch 24 ps later; a
+smaller gate buffer makes its group earlier, since it loads the clock gate
+less. The 371 delay cells that pad small groups (0.78 mW) each hold their
+group 0.21 to 0.36 ns later at the slow corner, so removing one leaves a
+group early by more than the skew bound, and the delay cells are kept.
+Logic cells are not resized: the tree alone meets both power targets, and
+every resized logic cell would reroute nets on the paths that the fill
+floor of section 9.2 already binds.
+
+9.2 Slack floor
+---------------
+
+The chip fills Metal1 to Metal5 and TopMetal1 over the macro, and the
+sign-off extraction does not see that fill: with the flow's fill shapes in
+release 1.1's database the extraction gave the same parasitics as without
+them. The fill is therefore modelled as a raise of every capacitance of the
+sign-off parasitics.
+
+The chip's fill is taken to follow the flow's rules: pieces of 2 x 5 um,
+1.2 um apart and at least 1.0 um from any other shape. Such fill covers at
+most 50.4% of the area where it fits and 81% of a wire side that it runs
+along. The kit's extraction rules give the capacitance that it adds to a
+minimum-width wire with no other neighbour within 2.5 um, fill counted as
+grounded: 0.038 fF/um for fill above and below on Metal2 to Metal4 (0.025
+fF/um on Metal5), and 0.012 to 0.014 fF/um for fill 1.0 um away on both
+sides. Weighted by the share of each layer's wiring in release 1.1 that
+has room for fill above, below or beside it, the added capacitance is as
+follows.
+
+.. table:: Capacitance added by fill, release 1.1
+
+   =========  ===================  ===================  =======================
+   Layer      Wiring with room     Wire sides with      Added capacitance
+              above or below       room at 1.0 um       (fF/um)
+   =========  ===================  ===================  =======================
+   Metal2     4.7%                 17.7%                0.0026
+   Metal3     21.2%                17.0%                0.0057
+   Metal4     28.9%                31.1%                0.0089
+   Metal5     14.6%                33.6%                0.0057
+   =========  ===================  ===================  =======================
+
+Against the layout's mean wire capacitance of 0.144 fF/um, the worst layer
+(Metal4) gives 6.2%, and the fraction is set at 10%. Fill placed closer
+than 1.0 um to the macro's shapes adds more and needs this derivation
+again; the integration notes state the spacing.
+
+The fill-aware timing (``make fill-timing-rev2``) times release 1.1 in
+one session for each mode and corner, with the sign-off parasitics and
+with a copy raised by 10% (``scripts/fill_spef.py``), and runs the loop
+check on both. Setup at the slow corner loses 0.320 ns at the worst
+endpoint (an SRAM write enable) and 0.221 ns at the 99th percentile; hold
+at the fast corner loses at most 0.017 ns. With fill, release 1.1's own
+counter path (``defects[1]`` to ``defects[20]``) reads -0.082 ns and its
+``clk`` skew 0.169 ns (run 10, section 4).
+
+A downsized driver feels the fill more: at the slow corner
+``sg13g2_buf_4`` gives 1.12 ns/pF of delay and 1.48 ns/pF of slew against
+0.59 and 0.73 ns/pF for ``sg13g2_buf_8``, so one size step multiplies a
+stage's loss by up to 2.03. The recovery resizes only clock-tree cells, and
+their added sensitivity shows in the clock arrivals, slew and skew, which
+the fill-aware timing of the recovered layout measures again. The data
+paths keep their drivers, so the setup floor is the worst loss by endpoint;
+the hold floor takes the factor as well, because hold is set by the clock
+arrivals that the resized cells give.
+
+.. table:: Slack floor
+
+   ======  ======================  ================  ===========
+   Check   Worst loss with fill    Factor            Floor
+   ======  ======================  ================  ===========
+   Setup   0.320 ns (slow)         1 (data paths)    0.320 ns
+   Hold    0.017 ns (fast)         2.03              0.035 ns
+   ======  ======================  ================  ===========
+
+Every path keeps the floor at sign-off, the loop's two figures included,
+and a path of release 1.1 that lies below the floor may not get worse. The
+setup floor lies above release 1.1's own worst paths (the counter path at
++0.163 ns), which the recovery can only hold, not raise.
+
+9.3 ECO method
+--------------
+
+The ECO (``flow/eco_power.tcl``) reads release 1.1's routed database and
+the sign-off command's extraction of it, and times both modes at the slow
+and fast corners in one session with the sign-off's cell views. It works
+in two rounds.
+
+The first round resizes tree cells one size step at a time, each group
+under a gate buffer in turn: the gate buffer with its middles and leaves,
+the gate buffer with its leaves, all leaves, each leaf, the gate buffer,
+each middle, and then each tap. A move is kept only if every register and
+SRAM clock pin below the changed cell's driver stays within 40 ps of its
+release 1.1 arrival at the slow corner and 20 ps at the fast one, inside
+release 1.1's earliest and latest arrival of its clock (10 ps and 4 ps
+short of the latest), with its clock slew within the tree's 0.2 ns at the
+slow corner, and if the new cell's pins lie clear of the Metal1 and Metal2
+wiring of every net on a path within 0.1 ns of the floor. Leaves and
+middles go down to ``sg13g2_buf_2``, gate buffers to ``sg13g2_buf_4`` and
+taps to ``sg13g2_buf_8``; delay cells keep their place. Every endpoint that
+then lies below the floor and is worse than in release 1.1 puts back the
+tree cells above its launch and capture registers.
+
+Only the nets on the pins of resized cells are routed again, with the nets
+whose Metal1 or Metal2 wiring lies within 0.6 um of such a pin, every other
+net held as the revision 2 ECO holds it. Rerouted clock nets take the
+trunk's rule of double spacing, and held clock wiring keeps twice the
+spacing on Metal4 and Metal5. A rerouted leaf net can still come out
+heavier than the one it replaces, so the second round reads the first
+round's routed layout with the sign-off command's extraction of it, and
+for each group with a pin outside its window (here only release 1.1's
+earliest and latest arrival, 80 ps at slow and 40 ps at fast) or an
+endpoint below the floor that got worse, puts back the fewest cells, each
+to its release 1.1 size, that bring every pin below the group's head into
+its window. Its changed nets are routed again in the same way.
+
+The ECO has its own sign-off configuration (``pns_segmenter-rev2-lp``) with
+the same locked limits and a frozen table whose start is release 1.1's
+routed database. Its targets are listed below.
+
+.. table:: Targets of the power recovery
+
+   =============================================  ==============================================
+   Target                                         Value
+   =============================================  ==============================================
+   Power, sustained workload                      at most 72.0 mW
+   Tree cells and clock gates                     at most 18.0 mW
+   Setup, hold and the loop, every mode, corner   at or above the floor, 0.320 and 0.035 ns
+   ``clk`` skew                                   at most 0.158 ns, no group left early
+   Clock slew at registers, slow                  at most 0.2 ns
+   ``clk`` mean arrival                           within 50 ps (slow) and 25 ps (fast) of release 1.1's 1.651 and 0.741 ns
+   Cells moved                                    none
+   Nets rerouted                                  the listed nets only
+   Timing with fill                               no negative slack, skew and slew within the bounds above
+   =============================================  ==============================================

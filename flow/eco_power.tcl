@@ -32,9 +32,9 @@ set signoff_slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib [li
 set signoff_fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib [lindex $fast_libs 1]]
 
 # Slack floor for the fill that the chip adds over the macro, derived in
-# the specification's power section
-set eco_setup_floor   0.050
-set eco_hold_floor    0.050
+# the specification's power section. A path below it may not get worse.
+set eco_setup_floor   0.320
+set eco_hold_floor    0.035
 
 # Every register and SRAM clock pin keeps its arrival within these windows
 # of revision 2's (earlier, later), and within revision 2's earliest and
@@ -425,6 +425,75 @@ if {$eco_step eq "resize"} {
   # Applies every change of a move, keeps them if the pins hold, and
   # otherwise puts the old cells back.
   set trials 0
+  # Nets on paths near the floor, whose Metal1 and Metal2 wiring a resized
+  # cell's pins must keep clear of: the route step releases wiring near such
+  # pins, and a released net can come back longer. The counter path lost
+  # 75 ps so when the output net of its first register was released.
+  set bin [expr {10 * [$block getDefUnits]}]
+  set reach [expr {round($eco_access_reach * [$block getDefUnits])}]
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  set critical [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver "[$iterm getInst] [[$iterm getMTerm] getName]"; break }
+    }
+    if {$driver eq ""} continue
+    set pin [get_pins -quiet "[string map {\\ {}} [[lindex $driver 0] getName]]/[lindex $driver 1]"]
+    if {$pin eq ""} continue
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {$setup < $eco_setup_floor + 0.1 || $hold < $eco_hold_floor + 0.05} {
+      $shapes begin [$net getWire]
+      while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL" || [[$via getBottomLayer] getName] ni {Metal1 Metal2}} continue
+        } elseif {[[$shape getTechLayer] getName] ni {Metal1 Metal2}} {
+          continue
+        }
+        set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [$net getName]]
+        for {set bx [expr {[$shape xMin] / $bin}]} {$bx <= [$shape xMax] / $bin} {incr bx} {
+          for {set by [expr {[$shape yMin] / $bin}]} {$by <= [$shape yMax] / $bin} {incr by} {
+            dict lappend critical $bx,$by $rect
+          }
+        }
+      }
+    }
+  }
+  puts "eco: [dict size $critical] bins of wiring near the floor"
+
+  proc clear_of_critical {names} {
+    foreach name $names {
+      set inst [[ord::get_db_block] findInst $name]
+      set own {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} { lappend own [[$iterm getNet] getName] }
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+        set box [$iterm getBBox]
+        set x1 [expr {[$box xMin] - $::reach}]
+        set y1 [expr {[$box yMin] - $::reach}]
+        set x2 [expr {[$box xMax] + $::reach}]
+        set y2 [expr {[$box yMax] + $::reach}]
+        for {set bx [expr {$x1 / $::bin}]} {$bx <= $x2 / $::bin} {incr bx} {
+          for {set by [expr {$y1 / $::bin}]} {$by <= $y2 / $::bin} {incr by} {
+            if {![dict exists $::critical $bx,$by]} continue
+            foreach rect [dict get $::critical $bx,$by] {
+              lassign $rect rx1 ry1 rx2 ry2 net
+              if {$net in $own} continue
+              if {$rx2 > $x1 && $rx1 < $x2 && $ry2 > $y1 && $ry1 < $y2} { return 0 }
+            }
+          }
+        }
+      }
+    }
+    return 1
+  }
+
   proc trial {names pins} {
     incr ::trials
     set forward {}
@@ -437,7 +506,7 @@ if {$eco_step eq "resize"} {
     }
     if {![llength $forward]} { return 0 }
     apply $forward
-    if {[within_windows $pins]} {
+    if {[clear_of_critical [dict keys $forward]] && [within_windows $pins]} {
       foreach {name cell} $back {
         if {![dict exists $::resized $name]} { dict set ::resized $name $cell }
       }

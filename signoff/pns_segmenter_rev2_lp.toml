@@ -105,14 +105,15 @@ max    = 72.0
 figure = "clock_power_mw"
 max    = 18.0
 
-# No cell moves, and only the listed nets are routed again
+# No cell moves, and only the listed nets are routed again: the ECO's two
+# rounds list 3,901 nets in changed_nets.txt
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 3914
+max    = 3901
 
 # Skew within revision 2's bound, and the clk arrival at the registers
 # within 50 ps of revision 2's at slow and 25 ps at fast
@@ -130,14 +131,14 @@ figure = "clock_arrival_clk_func_fast_1p32V_m40C_ns"
 min    = 0.716
 max    = 0.766
 
-# Slack floor for the chip's fill
+# Slack floor for the chip's fill (specification, section 9.2)
 [[goal]]
 figure = "setup_slack_ns"
-min    = 0.050
+min    = 0.320
 
 [[goal]]
 figure = "hold_slack_ns"
-min    = 0.050
+min    = 0.035
 
 # Reported with the run
 [[goal]]
