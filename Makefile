@@ -76,6 +76,7 @@ signoff-rev2: rev2-layout rev2-gds rev2-route-check rev2-route-check-fault rev2-
 signoff-lp: lp-layout lp-gds lp-route-check lp-route-check-fault lp-views lp-scan-sim lp-equivalence
 	signoff run $(LP_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) lp-loop-check
+	$(MAKE) fill-timing-rev2 lp-fill-timing
 
 # Scan shift through every chain of the ECO's layout
 rev2-scan-sim: $(REV2_PNR_DIR)/final.def
