@@ -644,6 +644,10 @@ if {$eco_step eq "resize"} {
 # ===========================================================================
 
 if {$eco_step eq "trim"} {
+  # Revision 2's arrivals and endpoints go on to the next round
+  file copy -force $eco_arrivals $eco_dir/arrivals.txt
+  file copy -force $eco_endpoints $eco_dir/endpoints.txt
+
   set first [dict create]
   foreach line [read_list $eco_start/resized_total.txt] {
     regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> name kind old new
@@ -667,13 +671,19 @@ if {$eco_step eq "trim"} {
     return $changes
   }
 
-  # Groups with a clock pin outside its window, and the resized cells above
-  # those pins
+  # Groups with a clock pin outside its window or over the tree's slew
+  # bound, and the resized cells above those pins
   set outside [dict create]
+  set slewed [dict create]
+  foreach pin [get_pins [dict keys $sink_clock]] {
+    if {[get_property $pin slew_max] > $eco_slew_limit} {
+      dict set slewed [dict get $odb_name [get_full_name $pin]] 1
+    }
+  }
   foreach scene {func_slow func_fast} {
     dict for {pin value} [mid_arrivals $all_pins $scene] {
       lassign [dict get $window $scene $pin] earliest latest base
-      if {$value >= $earliest && $value <= $latest} continue
+      if {$value >= $earliest && $value <= $latest && ![dict exists $slewed $pin]} continue
       set above {}
       for {set name [dict get $driver_of_pin $pin]} {$name ne ""} {set name [dict get $parent $name]} { lappend above $name }
       set group [lindex [lmap name $above {expr {[dict get $role $name] eq "gate_buffer" ? $name : [continue]}}] 0]
@@ -751,7 +761,7 @@ if {$eco_step eq "trim"} {
     puts $stream [format "%-40s %-12s %-22s %s" $name [dict get $role $name] [dict get $start_cell $name] $cell]
   }
   close $stream
-  set fill_prefix "${eco_prefix}1_fill_*"
+  set fill_prefix "${eco_prefix}*_fill_*"
   set removed 0
   foreach {name cell} $changes {
     set box [[$block findInst $name] getBBox]
