@@ -11,8 +11,9 @@ Design Review of the Plan
 
 The plan was read against the requirements before design work by readers
 who had no part in it, a second reading added cases C1 and C2, and the
-reading of the clock-tree change added K1 to K4, and the reading of the
-revision 2 change added E1 to E5. Each row
+reading of the clock-tree change added K1 to K4, the reading of the
+revision 2 change added E1 to E5, and the reading of the power recovery
+added P1 to P5. Each row
 gives the failing case, its severity, the fix taken into the specification,
 the testbench run or flow run that covers it, and the result on the frozen
 RTL. Bench results are from the sign-off command's bench check, whose runs
@@ -143,6 +144,37 @@ all pass.
      - The target binds the 15 ``clk`` chains, chain 15 is unchanged, and the new flops spread over four chains.
      - chain lengths of the ECO; scan shift simulation of the ECO's layout (``make rev2-scan-sim``)
      - chains 11 to 14 hold 730, 729, 729 and 730 against 704 and 705 (3.7%); chain 15 holds 95; all 16 chains shift (run 09)
+
+   * - P1
+     - A removed delay cell makes its group 0.28 to 0.57 ns early at slow and 0.11 to 0.23 ns at fast: every path launched from it, and its scan link, loses that much hold against +0.092 ns, and setup into it loses more than +0.163 ns.
+     - high
+     - A delay cell could go only where hold from its group keeps the floor plus its fast delay and setup into it the floor plus its slow delay, port and SRAM-data groups excluded. The analysis found 144 such cells at a 0.05 ns floor, worth 0.27 mW, each leaving its group 0.21 to 0.36 ns early against the 0.158 ns skew bound, so every delay cell is kept.
+     - tree analysis of release 1.1 (``make tree-analysis``); sign-off slack in both modes at all corners, port skew, scan shift simulation of release 1.2
+     - no delay cell removed; hold +0.078 ns at fast in both modes, port skew within its bound, all 16 chains shift (run 10)
+   * - P2
+     - A smaller leaf costs 0.02 to 0.08 ns at slow: the counter path would fall to +0.079 ns, SRAM hold to +0.057 ns, and a ``sg13g2_buf_4`` at 127 fF gives 0.22 ns of slew.
+     - medium
+     - Every tree move is timed on sign-off's parasitics at both corners and in both modes before it is kept: the clock pins below its driver stay within their windows of release 1.1's arrival, within 0.2 ns of slew at slow, and every path below the floor stays at least as good; two further rounds on the routed layout's own extraction put back the cells where rerouting broke that.
+     - the ECO's logs and reports (``1_resize.timing.rpt``, ``1_resize.reverted.rpt``); sign-off slack and electrical checks
+     - skew 0.153 ns, slew at slow 0.1995 ns, hold +0.078 ns; the counter path lost 7 ps (+0.156 ns), listed in ``tb/pending`` (run 10)
+   * - P3
+     - A floor set on release 1.1 undercounts fill on the stages that recovery downsizes, since fill adds delay in proportion to the driver's resistance.
+     - medium
+     - The floor covers the downsized clock stages by a factor of 2.03 on hold, and the fill-aware timing, slew and skew included, is run again on the recovered layout.
+     - ``make fill-timing-rev2`` and ``make lp-fill-timing``
+     - with fill, both releases read about -0.09 ns of setup on the counter path and about 0.17 ns of skew; listed in ``tb/pending`` (run 10)
+   * - P4
+     - Downsizing logic cells one at a time adds up on a path: ten ``sg13g2_buf_4`` to ``sg13g2_buf_2`` changes at 45 fF leave +0.07 ns of +0.40 ns.
+     - medium
+     - No logic cell is resized: the tree alone meets both power targets, and a resized logic cell reroutes nets on paths that the setup floor already binds.
+     - sign-off slack by mode and corner against the floor
+     - 0 logic cells resized; 71.1 mW and 16.6 mW of clock power against 72.0 and 18.0 (run 10)
+   * - P5
+     - Smaller leaves move the mean ``clk`` arrival later by up to 0.084 ns at slow and 0.035 ns at fast, and removed delay cells make groups early, while the chip balances four segmenters against 1.651 and 0.741 ns.
+     - medium
+     - Mean register arrival within 50 ps of release 1.1's at slow and 25 ps at fast, as sign-off goals, with the new figures in the integration notes.
+     - sign-off clock figures and goals; the views' latencies
+     - mean arrival 1.664 ns at slow and 0.742 ns at fast (run 10)
 
 2 Minor findings
 ================

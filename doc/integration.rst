@@ -167,3 +167,41 @@ and differ from release 1.0's by a few picoseconds (run 09). The test
 program must take the new chain lengths: the 100 new scan flops lie on
 chains 11 to 14, which hold 730, 729, 729 and 730 flops, and the other
 chains are unchanged, chain 15 on ``axil_clk`` included.
+
+7 Release 1.2
+=============
+
+Release 1.2 is revision 2 after a power recovery: clock-tree cells of
+release 1.1 resized in place, with no function changed and no cell moved,
+so the ID, the registers, the ports, the pins and their order, the outline
+and the TopMetal1 straps are release 1.1's. ``make lp-views`` writes its
+hand-off views into ``build/rev2_lp/pnr/views/`` by the rules of section
+1 and checks them, the chip-level trial of the abstract included. For the
+chip, the views of release 1.2 replace those of release 1.1 one for one;
+the scan chains are unchanged.
+
+It takes 71.1 mW on the testbench's sustained workload against release
+1.1's 75.5 mW, of which the tree cells and clock gates take 16.6 mW
+against 20.7 mW. The clock latencies move by a few picoseconds, within the
+bounds that the chip's balance of its four segmenters allows (50 ps at the
+slow corner, 25 ps at the fast one).
+
+.. table:: Clock latency from pin to registers, release 1.2 (run 10, sign-off)
+
+   ==============  ===========  ===========  ================================
+   Clock           Slow (ns)    Fast (ns)    Release 1.1, slow and fast (ns)
+   ==============  ===========  ===========  ================================
+   ``clk``         LAT_SLOW     LAT_FAST     1.651, 0.741
+   ``axil_clk``    AXI_SLOW     AXI_FAST     1.594, 0.682
+   ==============  ===========  ===========  ================================
+
+The chip's fill was taken to keep 1.0 um from the macro's shapes, as the
+flow's fill rules do (specification, section 9.2). Fill placed closer
+adds more capacitance than the 10% that the slack floor allows for. With
+that fill, the fill-aware timing reads about -0.09 ns of setup on the
+defect counter's increment at the slow corner in release 1.1 as in
+release 1.2, and 0.17 ns of ``clk`` skew; the chip must budget this path
+or keep fill away from the counter's wiring near the east edge.
+
+The kit's extra DRC rules were run once on release 1.2's GDS, outside CI
+and the release run (run 10, section 6).
