@@ -43,8 +43,8 @@ def figure(figures, key, path):
 def read_loop(path):
     text = Path(path).read_text()
     found = {}
-    for key, pattern in (("loop", r"loop proper\D*?(-?\d+\.\d+)"), ("any", r"any start\D*?(-?\d+\.\d+)")):
-        match = re.search(pattern, text)
+    for key, pattern in (("loop", r"^\s*loop proper\s+(-?\d+\.\d+)"), ("any", r"^\s*any start\s+(-?\d+\.\d+)")):
+        match = re.search(pattern, text, re.M)
         if not match:
             fail(f"no '{key}' figure in {path}")
         found[key] = float(match.group(1))

@@ -105,8 +105,8 @@ max    = 72.0
 figure = "clock_power_mw"
 max    = 18.0
 
-# No cell moves, and only the listed nets are routed again: the ECO's two
-# rounds list 3,901 nets in changed_nets.txt
+# No cell moves, and only the listed nets are routed again: the ECO's
+# rounds list 3,946 nets, and this bound was set from an earlier list
 [[goal]]
 figure = "cells_moved"
 max    = 0
