@@ -148,7 +148,7 @@ all pass.
    * - P1
      - A removed delay cell makes its group 0.28 to 0.57 ns early at slow and 0.11 to 0.23 ns at fast: every path launched from it, and its scan link, loses that much hold against +0.092 ns, and setup into it loses more than +0.163 ns.
      - high
-     - A delay cell could go only where hold from its group keeps the floor plus its fast delay and setup into it the floor plus its slow delay, port and SRAM-data groups excluded. The analysis found 144 such cells at a 0.05 ns floor, worth 0.27 mW, each leaving its group 0.21 to 0.36 ns early against the 0.158 ns skew bound, so every delay cell is kept.
+     - A delay cell could go only where hold from its group keeps the floor plus its fast delay and setup into it the floor plus its slow delay, port and SRAM-data groups excluded. The analysis found 181 such cells at the 0.035 ns hold floor, worth 0.32 mW of internal power, each leaving its group 0.21 to 0.36 ns early at slow against the 0.158 ns skew bound, so every delay cell is kept.
      - tree analysis of release 1.1 (``make tree-analysis``); sign-off slack in both modes at all corners, port skew, scan shift simulation of release 1.2
      - no delay cell removed; hold +0.078 ns at fast in both modes, port skew within its bound, all 16 chains shift (run 10)
    * - P2
@@ -168,7 +168,7 @@ all pass.
      - medium
      - No logic cell is resized: the tree alone meets both power targets, and a resized logic cell reroutes nets on paths that the setup floor already binds.
      - sign-off slack by mode and corner against the floor
-     - 0 logic cells resized; 71.1 mW and 16.6 mW of clock power against 72.0 and 18.0 (run 10)
+     - 0 logic cells resized; 71.2 mW and 16.7 mW of clock power against 72.0 and 18.0 (run 10)
    * - P5
      - Smaller leaves move the mean ``clk`` arrival later by up to 0.084 ns at slow and 0.035 ns at fast, and removed delay cells make groups early, while the chip balances four segmenters against 1.651 and 0.741 ns.
      - medium

@@ -550,7 +550,7 @@ common arrival, and eight cells of at least 0.13 ns each at the slow
 corner, with a 1.4 mm trunk net from a pin on the south edge, leave no
 room below it. Clock power rose from 17.7 to 20.5 mW against the stock
 tree, because the tree is built of strong cells and pads small groups with
-368 delay cells to the common arrival. Release 1.2 recovers 4.1 mW of it
+368 delay cells to the common arrival. Release 1.2 recovers 4.3 mW of the block's power
 by smaller leaves and gate buffers at unchanged arrivals (section 9).
 
 6.5 Scan
@@ -846,7 +846,8 @@ smaller taps would put every register of their branch 24 ps later; a
 smaller gate buffer makes its group earlier, since it loads the clock gate
 less. The 371 delay cells that pad small groups (0.78 mW) each hold their
 group 0.21 to 0.36 ns later at the slow corner, so removing one leaves a
-group early by more than the skew bound, and the delay cells are kept.
+group early by more than the skew bound: of the 181 that the slack around
+them would allow at the hold floor (0.32 mW), none is removed.
 Logic cells are not resized: the tree alone meets both power targets, and
 every resized logic cell would reroute nets on the paths that the fill
 floor of section 9.2 already binds.
