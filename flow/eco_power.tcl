@@ -36,6 +36,11 @@ set signoff_fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib [li
 set eco_setup_floor   0.320
 set eco_hold_floor    0.035
 
+# Endpoints below the setup floor are raised to this, by larger data cells
+# on their worst path or by a later capture or earlier launch leaf, with
+# room for what the last round's rerouting takes.
+set eco_setup_target  0.350
+
 # Every register and SRAM clock pin keeps its arrival within these windows
 # of revision 2's (earlier, later), and within revision 2's earliest and
 # latest arrival of its clock, so that skew, insertion and the port budgets
@@ -52,6 +57,13 @@ set eco_late_margin   {0.010 0.004}
 set eco_trim_slow_window {0.080 0.080}
 set eco_trim_fast_window {0.040 0.040}
 set eco_slew_limit    0.200
+
+# The later rounds also time the slow corner with the fill's capacitance
+# (specification, slack floor), where clock slew must keep the tree's bound
+# and clk skew the ECO's bound. Both keep a margin for the last round's
+# rerouting.
+set eco_fill_slew_limit 0.195
+set eco_fill_skew       0.148
 
 # Sizes by role, largest first; a cell goes one step down at a time and
 # never below the last entry. Delay cells keep their place.
@@ -75,7 +87,8 @@ set eco_repair_rounds 6
 # ---------------------------------------------------------------------------
 
 # Both modes at the slow and fast corners, on sign-off's parasitics
-proc load_timing {database} {
+set signoff_scenes {func_slow func_fast shift_slow shift_fast}
+proc load_timing {database {fill ""}} {
   global signoff_slow_libs signoff_fast_libs sdc_func sdc_shift
   foreach lib [concat $signoff_slow_libs $signoff_fast_libs] {
     read_liberty $lib
@@ -83,6 +96,9 @@ proc load_timing {database} {
   read_db $database
   read_spef -name slow $::env(ECO_SPEF)/slow_1p08V_125C.spef
   read_spef -name fast $::env(ECO_SPEF)/fast_1p32V_m40C.spef
+  if {$fill ne ""} {
+    read_spef -name fill $fill
+  }
   set ::clock_tree_built 1
   read_sdc -mode func $sdc_func
   read_sdc -mode shift $sdc_shift
@@ -90,6 +106,9 @@ proc load_timing {database} {
   define_scene func_fast  -mode func  -liberty $signoff_fast_libs -spef fast
   define_scene shift_slow -mode shift -liberty $signoff_slow_libs -spef slow
   define_scene shift_fast -mode shift -liberty $signoff_fast_libs -spef fast
+  if {$fill ne ""} {
+    define_scene fill_slow -mode func -liberty $signoff_slow_libs -spef fill
+  }
   foreach mode {func shift} {
     set_mode $mode
     set_propagated_clock [all_clocks]
@@ -120,7 +139,10 @@ proc read_list {file} {
 # ===========================================================================
 
 if {$eco_step in {resize trim}} {
-  load_timing $eco_start/final.odb
+  load_timing $eco_start/final.odb [expr {$eco_step eq "trim" ? $::env(ECO_FILL_SPEF) : ""}]
+  if {$eco_step eq "trim"} {
+    set eco_slew_limit $eco_fill_slew_limit
+  }
   set eco_arrivals  [expr {$eco_step eq "resize" ? "$eco_dir/arrivals.txt" : "$eco_start/arrivals.txt"}]
   set eco_endpoints [expr {$eco_step eq "resize" ? "$eco_dir/endpoints.txt" : "$eco_start/endpoints.txt"}]
   source scripts/clock_arrivals.tcl
@@ -304,6 +326,30 @@ if {$eco_step in {resize trim}} {
     return 1
   }
 
+  # How far each pin lies outside its windows and over the slew bound, for
+  # moves that must make no pin worse
+  proc window_excess {pins} {
+    set excess [dict create]
+    foreach pin $pins { dict set excess $pin 0.0 }
+    foreach scene {func_slow func_fast} {
+      dict for {pin value} [mid_arrivals $pins $scene] {
+        lassign [dict get $::window $scene $pin] low high
+        dict set excess $pin [expr {[dict get $excess $pin] + max(0.0, $low - $value, $value - $high)}]
+      }
+    }
+    foreach pin $pins {
+      set slew [get_property [get_pins $pin] slew_max]
+      dict set excess $pin [expr {[dict get $excess $pin] + max(0.0, $slew - $::eco_slew_limit)}]
+    }
+    return $excess
+  }
+  proc no_worse {pins before} {
+    dict for {pin value} [window_excess $pins] {
+      if {$value > [dict get $before $pin] + 0.0005} { return 0 }
+    }
+    return 1
+  }
+
   # -------------------------------------------------------------------------
   # Endpoints near the floor on revision 2
   # -------------------------------------------------------------------------
@@ -313,7 +359,7 @@ if {$eco_step in {resize trim}} {
   proc low_endpoints {side floor} {
     set found [dict create]
     with_output_to_variable text [list report_checks -path_delay $side -slack_max [expr {$floor + 0.1}] \
-      -group_path_count 1000000 -endpoint_path_count 1 -format end -digits 4]
+      -scenes $::signoff_scenes -group_path_count 1000000 -endpoint_path_count 1 -format end -digits 4]
     foreach line [split $text \n] {
       if {[regexp {^\s*(\S+)\s+\([^)]*\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+\((MET|VIOLATED)\)} \
              $line -> pin required actual slack]} {
@@ -360,7 +406,7 @@ if {$eco_step in {resize trim}} {
     return $names
   }
   proc startpoint {pin side} {
-    with_output_to_variable text [list report_checks -to [get_pins $pin] -path_delay $side -format full]
+    with_output_to_variable text [list report_checks -to [get_pins $pin] -path_delay $side -scenes $::signoff_scenes -format full]
     if {[regexp {Startpoint: (\S+)} $text -> start]} { return $start }
     return ""
   }
@@ -401,11 +447,214 @@ if {$eco_step in {resize trim}} {
     puts [read $stream]
     close $stream
   }
+
+  # -------------------------------------------------------------------------
+  # Setup repair below the floor
+  # -------------------------------------------------------------------------
+
+  # Placed cells by row, fill left out, for the room that a larger cell
+  # needs to the right of its origin
+  proc build_rows {} {
+    set block [ord::get_db_block]
+    set ::row_cells [dict create]
+    set ::tall_cells {}
+    set row_height [[lindex [$block getRows] 0] getBBox]
+    set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+    foreach inst [$block getInsts] {
+      if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
+      set box [$inst getBBox]
+      if {[$box yMax] - [$box yMin] > $row_height} {
+        lappend ::tall_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        continue
+      }
+      dict lappend ::row_cells [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+    set ::row_ends [dict create]
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      dict set ::row_ends [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  proc has_room {name cell} {
+    set inst [[ord::get_db_block] findInst $name]
+    set box [$inst getBBox]
+    set master [[ord::get_db] findMaster $cell]
+    set x1 [$box xMax]
+    set x2 [expr {[$box xMin] + [$master getWidth]}]
+    if {$x2 <= $x1} { return 1 }
+    set y [$box yMin]
+    if {![dict exists $::row_ends $y] || $x2 > [lindex [dict get $::row_ends $y] 1]} { return 0 }
+    foreach item [dict get $::row_cells $y] {
+      lassign $item left right other
+      if {$other ne $name && $right > $x1 && $left < $x2} { return 0 }
+    }
+    foreach item $::tall_cells {
+      lassign $item left bottom right top
+      if {$right > $x1 && $left < $x2 && $top > $y && $bottom < [$box yMax]} { return 0 }
+    }
+    return 1
+  }
+
+  # Fill under a cell that grew goes; the last step fills the gaps again
+  proc clear_fill {name} {
+    set block [ord::get_db_block]
+    set box [[$block findInst $name] getBBox]
+    set removed {}
+    foreach inst [$block getInsts] {
+      if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
+      set bounds [$inst getBBox]
+      if {[$bounds xMax] > [$box xMin] && [$bounds xMin] < [$box xMax] && [$bounds yMax] > [$box yMin] && [$bounds yMin] < [$box yMax]} {
+        lappend removed [$inst getName]
+        odb::dbInst_destroy $inst
+      }
+    }
+    return $removed
+  }
+
+  # Next size of a logic cell's family in the library, or nothing
+  proc larger_logic {name} {
+    set cell [current $name]
+    if {![regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} $cell -> family size]} { return "" }
+    if {[regexp {^sg13g2_(s?dfr|df|dl|s?lgcp|fill|decap|antenna|tie|sighold)} $family]} { return "" }
+    set next ""
+    foreach lib_cell [get_lib_cells -quiet ${family}_*] {
+      set other [get_name $lib_cell]
+      if {![regexp "^${family}_(\\d+)\$" $other -> other_size]} continue
+      if {$other in $::dont_use || $other_size <= $size} continue
+      if {$next eq "" || $other_size < [lindex $next 1]} { set next [list $other $other_size] }
+    }
+    lindex $next 0
+  }
+  proc tree_step {name direction} {
+    set at [lsearch -exact $::eco_sizes [current $name]]
+    if {$at < 0} { return "" }
+    lindex $::eco_sizes [expr {$at + ($direction eq "down" ? 1 : -1)}]
+  }
+
+  # Setup endpoints below a target on the sign-off scenes: the sum of their
+  # shortfalls, and the worst
+  proc setup_shortfall {target} {
+    set ends [dict create]
+    foreach end [find_timing_paths -path_delay max -scenes $::signoff_scenes -slack_max $target \
+                   -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_full_name [get_property $end endpoint]]
+      set slack [get_property $end slack]
+      if {![dict exists $ends $pin] || $slack < [dict get $ends $pin]} { dict set ends $pin $slack }
+    }
+    set total 0.0
+    set worst ""
+    set worst_slack 1e9
+    dict for {pin slack} $ends {
+      set total [expr {$total + $target - $slack}]
+      if {$slack < $worst_slack} {
+        set worst $pin
+        set worst_slack $slack
+      }
+    }
+    list $total $worst $worst_slack
+  }
+
+  # Hold keeps the floor, or revision 2's slack where that is lower
+  proc hold_kept {} {
+    set base [dict get $::base_ends min]
+    foreach end [find_timing_paths -path_delay min -scenes $::signoff_scenes -slack_max $::eco_hold_floor \
+                   -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_full_name [get_property $end endpoint]]
+      set slack [get_property $end slack]
+      if {![dict exists $base $pin] || $slack < [dict get $base $pin] - 0.0005} { return 0 }
+    }
+    return 1
+  }
+
+  # No setup endpoint below the floor that revision 2 had above it or
+  # better, and hold as above
+  proc floor_kept {} {
+    set base [dict get $::base_ends max]
+    foreach end [find_timing_paths -path_delay max -scenes $::signoff_scenes -slack_max $::eco_setup_floor \
+                   -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_full_name [get_property $end endpoint]]
+      set slack [get_property $end slack]
+      if {![dict exists $base $pin] || $slack < [dict get $base $pin] - 0.0005} { return 0 }
+    }
+    hold_kept
+  }
+
+  # Moves for one endpoint: each logic cell on its worst path one size up,
+  # the leaf above the capturing register one size down, the leaf above
+  # the launching register one size up
+  proc repair_moves {pin} {
+    set moves {}
+    set end [lindex [find_timing_paths -path_delay max -scenes $::signoff_scenes -to [get_pins $pin]] 0]
+    foreach point [get_property $end points] {
+      set point_pin [get_property $point pin]
+      if {[get_property $point_pin direction] ne "output"} continue
+      set name [get_full_name [get_property $point_pin instance]]
+      set name [string map {\\ {}} $name]
+      if {[dict exists $::role $name] && [dict get $::role $name] ne "logic"} continue
+      set cell [larger_logic $name]
+      if {$cell ne "" && [has_room $name $cell]} { lappend moves $name $cell logic }
+    }
+    set capture [string map {\\ {}} [file dirname $pin]]
+    set launch [string map {\\ {}} [get_full_name [get_property [get_property $end startpoint] instance]]]
+    foreach inst [list $capture $launch] direction {down up} {
+      if {![dict exists $::sinks_of_inst $inst]} continue
+      set leaf [dict get $::driver_of_pin [lindex [dict get $::sinks_of_inst $inst] 0]]
+      if {$leaf eq "" || [dict get $::role $leaf] ne "leaf"} continue
+      set cell [tree_step $leaf $direction]
+      if {$cell ne "" && [has_room $leaf $cell]} { lappend moves $leaf $cell clock }
+    }
+    return $moves
+  }
+
+  # Greedy repair: each step takes the move that most reduces the summed
+  # shortfall below the target, if hold keeps its floor, the clock pins
+  # below a changed leaf keep their windows, and no pin of the new cell
+  # comes near wiring on paths near the floor
+  proc raise_setup {target} {
+    build_rows
+    set made {}
+    for {set step 0} {$step < 40} {incr step} {
+      lassign [setup_shortfall $target] shortfall worst worst_slack
+      if {$worst eq ""} break
+      set best ""
+      set best_shortfall [expr {$shortfall - 0.001}]
+      foreach {name cell kind} [repair_moves $worst] {
+        set old [current $name]
+        apply [list $name $cell]
+        set ok 1
+        if {$kind eq "clock"} { set ok [within_windows [pins_below [dict get $::parent $name]]] }
+        if {$ok && [info exists ::critical]} { set ok [clear_of_critical [list $name]] }
+        if {$ok} {
+          set new [lindex [setup_shortfall $target] 0]
+          if {$new < $best_shortfall && [hold_kept]} {
+            set best [list $name $cell $old $kind]
+            set best_shortfall $new
+          }
+        }
+        apply [list $name $old]
+      }
+      if {$best eq ""} {
+        puts [format "eco: setup repair stops at %s %.4f, no move helps" $worst $worst_slack]
+        break
+      }
+      lassign $best name cell old kind
+      apply [list $name $cell]
+      set cleared [clear_fill $name]
+      build_rows
+      lappend made $name $old $cell $kind
+      puts [format "eco: setup repair: %s %s to %s (%s), %d fill cells cleared, shortfall %.4f to %.4f ns" \
+        $name $old $cell $kind [llength $cleared] $shortfall $best_shortfall]
+    }
+    lassign [setup_shortfall $target] shortfall worst worst_slack
+    puts [format "eco: setup repair done, %d moves, shortfall below %.3f ns %.4f, worst %s %.4f" \
+      [expr {[llength $made] / 4}] $target $shortfall $worst $worst_slack]
+    return $made
+  }
 }
 
 # ===========================================================================
 # First round: tree cells one size step down where every clock pin keeps
-# its arrival
+# its arrival, then the setup repair
 # ===========================================================================
 
 if {$eco_step eq "resize"} {
@@ -614,6 +863,15 @@ if {$eco_step eq "resize"} {
     error "eco: endpoints still below the floor after $eco_repair_rounds rounds"
   }
 
+  # Endpoints that revision 2 left below the floor are raised
+  foreach {name old cell kind} [raise_setup $eco_setup_target] {
+    if {![dict exists $resized $name]} { dict set resized $name $old }
+    if {$kind eq "logic"} { dict set role $name logic }
+  }
+  foreach name [dict keys $resized] {
+    if {[current $name] eq [dict get $resized $name]} { dict unset resized $name }
+  }
+
   # -------------------------------------------------------------------------
   # Reports
   # -------------------------------------------------------------------------
@@ -637,10 +895,11 @@ if {$eco_step eq "resize"} {
 }
 
 # ===========================================================================
-# Second round: on the first round's routed layout and its sign-off
-# parasitics, every group with a clock pin outside its window, or with a
+# Later rounds: on the round before's routed layout and its sign-off
+# parasitics, with the fill's capacitance as a fifth scene, every group
+# with a clock pin outside its window or over the slew bound, or with a
 # register on a path below the floor that got worse, goes back to
-# revision 2's cells
+# revision 2's cells; then the skew with fill and the setup repair
 # ===========================================================================
 
 if {$eco_step eq "trim"} {
@@ -652,6 +911,7 @@ if {$eco_step eq "trim"} {
   foreach line [read_list $eco_start/resized_total.txt] {
     regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> name kind old new
     dict set first $name $old
+    if {![dict exists $role $name]} { dict set role $name $kind }
   }
 
   # Cells put back, each with its reason, and the first round's cells
@@ -750,6 +1010,206 @@ if {$eco_step eq "trim"} {
   }
   puts "eco: [dict size $outside] groups with pins outside their windows ($unresolved put back whole),\
     $misses endpoints below the floor, [dict size $back] cells go back"
+
+  # -------------------------------------------------------------------------
+  # clk skew with fill
+  # -------------------------------------------------------------------------
+
+  # With the fill's capacitance the latest clk pins lie later still, and
+  # release 1.1's tree already read 0.169 ns of skew so. Each group with
+  # pins outside a band of the bound's width is moved toward it by the
+  # measured best of a few size changes above those pins.
+  build_rows
+  set clk_pins [lmap pin $all_pins {expr {[dict get $sink_clock $pin] eq "clk" ? $pin : [continue]}}]
+  set filled [mid_arrivals $clk_pins fill_slow]
+  set fill_low [tcl::mathfunc::min {*}[dict values $filled]]
+  set fill_high [expr {$fill_low + $eco_fill_skew}]
+  puts [format "eco: clk with fill at slow: %.4f to %.4f ns, band to %.4f" $fill_low \
+    [tcl::mathfunc::max {*}[dict values $filled]] $fill_high]
+  proc lreverse_pairs {pairs} {
+    set result {}
+    for {set index [expr {[llength $pairs] - 2}]} {$index >= 0} {incr index -2} {
+      lappend result {*}[lrange $pairs $index [expr {$index + 1}]]
+    }
+    return $result
+  }
+
+  # Groups by gate buffer of the pins outside a bound, with the leaves and
+  # middles above those pins
+  proc outside_band {values bound side} {
+    set found [dict create]
+    dict for {pin value} $values {
+      if {$side eq "late" ? $value <= $bound : $value >= $bound} continue
+      set above {}
+      for {set name [dict get $::driver_of_pin $pin]} {$name ne ""} {set name [dict get $::parent $name]} { lappend above $name }
+      set group [lindex [lmap name $above {expr {[dict get $::role $name] eq "gate_buffer" ? $name : [continue]}}] 0]
+      dict lappend found $group [list $pin $above]
+    }
+    return $found
+  }
+
+  # One group's move: each candidate is timed on every clk pin below the
+  # group's head. It must keep every pin in its window, move no pin of the
+  # band out of it, and bring the group's own pins closer; the first that
+  # brings them all in is taken, or else the one that gains most.
+  proc band_move {group items side low high} {
+    set own [lmap item $items {lindex $item 0}]
+    set leaves {}
+    set middles {}
+    foreach item $items {
+      foreach name [lindex $item 1] {
+        switch [dict get $::role $name] {
+          leaf   { if {$name ni $leaves} { lappend leaves $name } }
+          middle { if {$name ni $middles} { lappend middles $name } }
+        }
+      }
+    }
+    set pins [lmap pin [pins_below [dict get $::parent $group]] {expr {[dict get $::sink_clock $pin] eq "clk" ? $pin : [continue]}}]
+    set before [mid_arrivals $pins fill_slow]
+    set worst_before [expr {$side eq "late" ? [tcl::mathfunc::max {*}[lmap pin $own {dict get $before $pin}]] \
+                                            : [tcl::mathfunc::min {*}[lmap pin $own {dict get $before $pin}]]}]
+    # Candidates: the resized leaves, middles or both back to revision 2's
+    # size, each set and each leaf one size up or down, and the gate buffer
+    # one size up or down. A smaller leaf can make its group earlier, since
+    # it takes load off a weak middle, and a smaller gate buffer loads its
+    # clock gate less, so every candidate is timed.
+    set candidates {}
+    set sets [list $leaves $middles [concat $leaves $middles]]
+    foreach names $sets {
+      set changes {}
+      foreach name $names {
+        if {[dict exists $::first $name] && [current $name] ne [dict get $::first $name]} {
+          lappend changes $name [dict get $::first $name]
+        }
+      }
+      if {[llength $changes]} { lappend candidates $changes }
+    }
+    if {[llength $leaves] > 1} {
+      foreach leaf $leaves { lappend sets [list $leaf] }
+    }
+    foreach step {up down} {
+      foreach names [concat $sets [list [list $group]]] {
+        set changes {}
+        foreach name $names {
+          set cell [tree_step $name $step]
+          if {$cell ne "" && [has_room $name $cell]} { lappend changes $name $cell }
+        }
+        if {[llength $changes] && $changes ni $candidates} { lappend candidates $changes }
+      }
+    }
+    set best ""
+    set best_gain 0.001
+    set reasons {}
+    set excess [window_excess $pins]
+    foreach changes $candidates {
+      set undo [concat {*}[lmap {name cell} $changes {list $name [current $name]}]]
+      apply $changes
+      set ok [no_worse $pins $excess]
+      if {!$ok} { lappend reasons window }
+      if {$ok && ![floor_kept]} {
+        set ok 0
+        lappend reasons floor
+      }
+      set values [mid_arrivals $pins fill_slow]
+      dict for {pin value} $values {
+        if {!$ok} break
+        set old [dict get $before $pin]
+        if {$old >= $low && $old <= $high && ($value < $low - 0.001 || $value > $high)} { set ok 0 }
+        if {$side eq "late" && $value > max($old, $high)} { set ok 0 }
+        if {$side eq "early" && $value < min($old, $low)} { set ok 0 }
+      }
+      apply $undo
+      if {!$ok} continue
+      lappend reasons band
+      set worst [expr {$side eq "late" ? [tcl::mathfunc::max {*}[lmap pin $own {dict get $values $pin}]] \
+                                       : [tcl::mathfunc::min {*}[lmap pin $own {dict get $values $pin}]]}]
+      set gain [expr {$side eq "late" ? $worst_before - $worst : $worst - $worst_before}]
+      set inside [expr {$side eq "late" ? $worst <= $high : $worst >= $low}]
+      if {$inside} {
+        set best $changes
+        break
+      }
+      if {$gain > $best_gain} {
+        set best $changes
+        set best_gain $gain
+      }
+    }
+    if {$best eq ""} { return [list "left [expr {[llength $candidates] ? [join $reasons ,] : {no move}}]" $worst_before {}] }
+    set undo [concat {*}[lmap {name cell} $best {list $name [current $name]}]]
+    apply $best
+    set values [mid_arrivals $own fill_slow]
+    set worst [expr {$side eq "late" ? [tcl::mathfunc::max {*}[dict values $values]] : [tcl::mathfunc::min {*}[dict values $values]]}]
+    list [expr {($side eq "late" ? $worst <= $high : $worst >= $low) ? "in" : "closer"}] $worst $undo
+  }
+
+  set band_report [open $eco_dir/reports/1_resize.band.rpt w]
+  puts $band_report "# groups with clk pins outside the band with fill at slow: side, pins, before, after, result"
+  proc band_pass {side low high} {
+    set values [mid_arrivals $::clk_pins fill_slow]
+    set bound [expr {$side eq "late" ? $high : $low}]
+    set groups [outside_band $values $bound $side]
+    set left 0
+    dict for {group items} $groups {
+      if {$group eq ""} continue
+      set before [expr {$side eq "late" ? [tcl::mathfunc::max {*}[lmap item $items {dict get $values [lindex $item 0]}]] \
+                                        : [tcl::mathfunc::min {*}[lmap item $items {dict get $values [lindex $item 0]}]]}]
+      lassign [band_move $group $items $side $low $high] result after undo
+      lappend ::band_undo {*}$undo
+      if {[llength $undo]} { build_rows }
+      if {$result ne "in"} { incr left }
+      puts $::band_report [format "%-40s %-5s %4d %.4f %.4f %s" $group $side [llength $items] $before $after $result]
+    }
+    puts "eco: [dict size $groups] groups $side of the band with fill, $left not brought in"
+  }
+
+  # Late groups first, against the earliest pin; then, if the latest pin
+  # still lies beyond the bound, early groups against the latest. The moves
+  # stay only if they narrow the spread with fill, since otherwise they
+  # cost power and rerouting for nothing.
+  set band_undo {}
+  set fill_spread [expr {[tcl::mathfunc::max {*}[dict values $filled]] - $fill_low}]
+  band_pass late $fill_low $fill_high
+  set filled [mid_arrivals $clk_pins fill_slow]
+  set fill_max [tcl::mathfunc::max {*}[dict values $filled]]
+  set fill_min [tcl::mathfunc::min {*}[dict values $filled]]
+  if {$fill_max - $fill_min > $eco_fill_skew} {
+    band_pass early [expr {$fill_max - $eco_fill_skew}] $fill_max
+  }
+  set filled [mid_arrivals $clk_pins fill_slow]
+  set spread [expr {[tcl::mathfunc::max {*}[dict values $filled]] - [tcl::mathfunc::min {*}[dict values $filled]]}]
+  if {$spread < $fill_spread - 0.001} {
+    set moved {}
+    foreach {name old} $band_undo {
+      if {$name in $moved} continue
+      lappend moved $name
+      if {![dict exists $first $name]} {
+        dict set first $name $old
+        dict set start_cell $name $old
+      }
+      dict set back $name "fill skew"
+      clear_fill $name
+    }
+    set verdict "kept, [llength $moved] cells"
+  } else {
+    apply [lreverse_pairs $band_undo]
+    set verdict "undone"
+  }
+  puts $band_report [format "# spread with fill %.4f ns before, %.4f after: %s" $fill_spread $spread $verdict]
+  close $band_report
+  puts [format "eco: clk spread with fill at slow %.4f ns, %.4f after the band moves, %s" $fill_spread $spread $verdict]
+
+  # -------------------------------------------------------------------------
+  # Setup repair
+  # -------------------------------------------------------------------------
+
+  foreach {name old cell kind} [raise_setup $eco_setup_target] {
+    if {![dict exists $first $name]} {
+      dict set first $name $old
+      dict set start_cell $name $old
+    }
+    if {$kind eq "logic"} { dict set role $name logic }
+    dict set back $name "setup repair"
+  }
 
   set changes {}
   dict for {name reason} $back {
