@@ -106,14 +106,14 @@ figure = "clock_power_mw"
 max    = 18.0
 
 # No cell moves, and only the listed nets are routed again: the ECO's
-# rounds list 3,946 nets, and this bound was set from an earlier list
+# three rounds list 4,126 nets
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 3901
+max    = 4126
 
 # Skew within revision 2's bound, and the clk arrival at the registers
 # within 50 ps of revision 2's at slow and 25 ps at fast
