@@ -848,9 +848,10 @@ less. The 371 delay cells that pad small groups (0.78 mW) each hold their
 group 0.21 to 0.36 ns later at the slow corner, so removing one leaves a
 group early by more than the skew bound: of the 181 that the slack around
 them would allow at the hold floor (0.32 mW), none is removed.
-Logic cells are not resized: the tree alone meets both power targets, and
+No logic cell is downsized: the tree alone meets both power targets, and
 every resized logic cell would reroute nets on the paths that the fill
-floor of section 9.2 already binds.
+floor of section 9.2 already binds. Logic cells are only made larger, on
+the paths that release 1.1 leaves below the floor (section 9.3).
 
 9.2 Slack floor
 ---------------
@@ -918,9 +919,11 @@ arrivals that the resized cells give.
    ======  ======================  ================  ===========
 
 Every path keeps the floor at sign-off, the loop's two figures included,
-and a path of release 1.1 that lies below the floor may not get worse. The
-setup floor lies above release 1.1's own worst paths (the counter path at
-+0.163 ns), which the recovery can only hold, not raise.
+and a path of release 1.1 that lies below the floor may not get worse. In
+release 1.1 four setup endpoints lie below the floor, all on the defect
+counter's increment: ``defects[20]``, ``defects[23]``, ``defects[19]`` and
+``defects[22]``, from +0.162 to +0.318 ns. The recovery raises them
+(section 9.3).
 
 9.3 ECO method
 --------------
@@ -928,7 +931,7 @@ setup floor lies above release 1.1's own worst paths (the counter path at
 The ECO (``flow/eco_power.tcl``) reads release 1.1's routed database and
 the sign-off command's extraction of it, and times both modes at the slow
 and fast corners in one session with the sign-off's cell views. It works
-in two rounds.
+in three rounds.
 
 The first round resizes tree cells one size step at a time, each group
 under a gate buffer in turn: the gate buffer with its middles and leaves,
@@ -945,6 +948,23 @@ taps to ``sg13g2_buf_8``; delay cells keep their place. Every endpoint that
 then lies below the floor and is worse than in release 1.1 puts back the
 tree cells above its launch and capture registers.
 
+A setup repair then raises every endpoint below 0.350 ns, the floor with
+30 ps for the later rounds' rerouting. For the worst such endpoint it
+times each candidate on its own: every logic cell on the worst path one
+size up where its row has room to the right of its origin, the leaf above
+the capturing register one size down and the leaf above the launching
+register one size up. It keeps the candidate that most reduces the summed
+shortfall below 0.350 ns, provided that hold keeps its floor (or release
+1.1's slack, where that is lower), that the clock pins below a changed
+leaf keep their windows and that the new cell's pins lie clear of wiring
+near the floor, and repeats until no endpoint is short or no candidate
+helps. Registers, clock gates and delay cells are never resized. On
+release 1.1 the first round takes three moves: ``rev2_cell_160`` from
+``sg13g2_nor2b_1`` to ``sg13g2_nor2b_2`` on the path to ``defects[20]``,
+the leaf above ``defects[1]`` from ``sg13g2_buf_4`` to ``sg13g2_buf_8``
+and the leaf above ``defects[20]`` and ``defects[23]`` from
+``sg13g2_buf_2`` to ``sg13g2_buf_1``.
+
 Only the nets on the pins of resized cells are routed again, with the nets
 whose Metal1 or Metal2 wiring lies within 0.6 um of such a pin, every other
 net held as the revision 2 ECO holds it. Rerouted clock nets take the
@@ -956,7 +976,21 @@ for each group with a pin outside its window (here only release 1.1's
 earliest and latest arrival, 80 ps at slow and 40 ps at fast) or an
 endpoint below the floor that got worse, puts back the fewest cells, each
 to its release 1.1 size, that bring every pin below the group's head into
-its window. Its changed nets are routed again in the same way.
+its window. Its changed nets are routed again in the same way, and the
+third round repeats the second on the second's layout and extraction.
+
+The second and third rounds also time the slow corner of the function
+mode with the fill's capacitance of section 9.2 as a fifth scene. A clock
+pin whose slew in any scene exceeds 0.195 ns, the tree's bound less 5 ps
+for the next rerouting, counts as outside its window. For the ``clk`` skew
+with fill, each group with pins later than the earliest pin plus 0.148 ns,
+or earlier than the latest less 0.148 ns, is moved toward that band by the
+best of a few timed candidates above those pins: the resized leaves or
+middles back to release 1.1's size, the leaves, each leaf, the middles or
+the gate buffer one size up or down. A candidate must leave no pin below
+the group's head further outside its window, keep the floor and keep the
+band's other pins inside it. The moves stay only if they narrow the
+spread with fill, and the setup repair runs last in each round.
 
 The ECO has its own sign-off configuration (``pns_segmenter-rev2-lp``) with
 the same locked limits and a frozen table whose start is release 1.1's
