@@ -40,6 +40,39 @@ def wiring(path):
     return nets, pin_counts
 
 
+def masters(path):
+    """The master of each component, and the components on each net."""
+    cells = {}
+    members = {}
+    section = None
+    name = None
+    text = []
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("COMPONENTS "):
+                section = "components"
+                continue
+            if line.startswith("NETS "):
+                section = "nets"
+                continue
+            if line.startswith("END "):
+                section = None
+                continue
+            if section == "components" and line.startswith("    - "):
+                words = line.split()
+                cells[words[1]] = words[2]
+            elif section == "nets":
+                if line.startswith("    - "):
+                    name = line.split()[1]
+                    text = [line]
+                else:
+                    text.append(line)
+                if line.rstrip().endswith(";"):
+                    head = " ".join(text).split("+", 1)[0]
+                    members[name] = {inst for inst, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head) if inst != "PIN"}
+    return cells, members
+
+
 def shapes(entry):
     found = set()
     routing = entry.split("+ ROUTED", 1)
@@ -94,14 +127,23 @@ def main():
             rerouted.add(name)
 
     unlisted = sorted(rerouted - set(listed))
+
     # A net released only to clear a pin's access may come back on its old
-    # wiring.
-    untouched = sorted(name for name in set(listed) - rerouted if listed[name] != "access")
+    # wiring, and so may a net on a resized cell's pins once every cell on
+    # it is back at the release's size, since its pins are then the
+    # release's.
+    release_cells, _ = masters(args.release)
+    eco_cells, members = masters(args.eco)
+    def same_pins(name):
+        return all(release_cells.get(inst) == eco_cells.get(inst) for inst in members.get(name, ()))
+    restored = sorted(name for name in set(listed) - rerouted if listed[name] == "pins" and same_pins(name))
+    untouched = sorted(name for name in set(listed) - rerouted if listed[name] != "access" and name not in restored)
     kept = sorted(name for name in set(listed) - rerouted if listed[name] == "access")
     unrouted = sorted(name for name in listed if listed[name] != "removed" and name in eco
                       and not eco[name] and pin_counts.get(name, 0) > 1)
     print(f"eco routes: {len(rerouted)} nets with changed wiring, {len(listed)} listed as changed, "
-          f"{len(kept)} of them released for access and back on their old wiring")
+          f"{len(kept)} of them released for access and back on their old wiring, "
+          f"{len(restored)} on cells put back to their old size and back on their old wiring")
     for name in unlisted[:20]:
         print(f"eco routes: rerouted but not listed: {name}")
     for name in untouched[:20]:
