@@ -150,31 +150,31 @@ all pass.
      - high
      - A delay cell could go only where hold from its group keeps the floor plus its fast delay and setup into it the floor plus its slow delay, port and SRAM-data groups excluded. The analysis found 181 such cells at the 0.035 ns hold floor, worth 0.32 mW of internal power, each leaving its group 0.21 to 0.36 ns early at slow against the 0.158 ns skew bound, so every delay cell is kept.
      - tree analysis of release 1.1 (``make tree-analysis``); sign-off slack in both modes at all corners, port skew, scan shift simulation of release 1.2
-     - no delay cell removed; hold +0.078 ns at fast in both modes, port skew within its bound, all 16 chains shift (run 10)
+     - no delay cell removed; hold +0.078 ns at fast in both modes, port skew within its bound, all 16 chains shift (run 11)
    * - P2
      - A smaller leaf costs 0.02 to 0.08 ns at slow: the counter path would fall to +0.079 ns, SRAM hold to +0.057 ns, and a ``sg13g2_buf_4`` at 127 fF gives 0.22 ns of slew.
      - medium
      - Every tree move is timed on sign-off's parasitics at both corners and in both modes before it is kept: the clock pins below its driver stay within their windows of release 1.1's arrival, within 0.2 ns of slew at slow, and every path below the floor stays at least as good; two further rounds on the routed layout's own extraction put back the cells where rerouting broke that.
      - the ECO's logs and reports (``1_resize.timing.rpt``, ``1_resize.reverted.rpt``); sign-off slack and electrical checks
-     - skew 0.153 ns, slew at slow 0.1995 ns, hold +0.078 ns; the counter path lost 7 ps (+0.156 ns), listed in ``tb/pending`` (run 10)
+     - skew 0.149 ns, slew at slow 0.190 ns, hold +0.078 ns; the counter path, which release 1.1 left below the floor, raised to +0.341 ns by the setup repair (run 11)
    * - P3
      - A floor set on release 1.1 undercounts fill on the stages that recovery downsizes, since fill adds delay in proportion to the driver's resistance.
      - medium
-     - The floor covers the downsized clock stages by a factor of 2.03 on hold, and the fill-aware timing, slew and skew included, is run again on the recovered layout.
+     - The floor covers the downsized clock stages by a factor of 2.03 on hold, the ECO's later rounds time the slow corner with the fill's capacitance for clock slew and skew, and the fill-aware timing, slew and skew included, is run again on the recovered layout.
      - ``make fill-timing-rev2`` and ``make lp-fill-timing``
-     - with fill, both releases read about -0.09 ns of setup on the counter path and about 0.17 ns of skew; listed in ``tb/pending`` (run 10)
+     - with fill, release 1.2 reads +0.059 ns of setup, +0.088 ns of hold and 0.197 ns of clock slew, all passing, and 0.161 ns of ``clk`` skew against 0.158 ns, listed in ``tb/pending`` (run 11; release 1.1 reads -0.082 ns and 0.169 ns)
    * - P4
      - Downsizing logic cells one at a time adds up on a path: ten ``sg13g2_buf_4`` to ``sg13g2_buf_2`` changes at 45 fF leave +0.07 ns of +0.40 ns.
      - medium
-     - No logic cell is resized: the tree alone meets both power targets, and a resized logic cell reroutes nets on paths that the setup floor already binds.
+     - No logic cell is downsized: the tree alone meets both power targets, and a resized logic cell reroutes nets on paths that the setup floor already binds. The setup repair makes cells larger only, each timed on every endpoint below 0.350 ns before it is kept.
      - sign-off slack by mode and corner against the floor
-     - 0 logic cells resized; 71.2 mW and 16.7 mW of clock power against 72.0 and 18.0 (run 10)
+     - 0 logic cells downsized, 1 upsized; 71.3 mW and 16.7 mW of clock power against 72.0 and 18.0 (run 11)
    * - P5
      - Smaller leaves move the mean ``clk`` arrival later by up to 0.084 ns at slow and 0.035 ns at fast, and removed delay cells make groups early, while the chip balances four segmenters against 1.651 and 0.741 ns.
      - medium
      - Mean register arrival within 50 ps of release 1.1's at slow and 25 ps at fast, as sign-off goals, with the new figures in the integration notes.
      - sign-off clock figures and goals; the views' latencies
-     - mean arrival 1.664 ns at slow and 0.742 ns at fast (run 10)
+     - mean arrival 1.663 ns at slow and 0.742 ns at fast (run 11)
 
 2 Minor findings
 ================

@@ -172,7 +172,8 @@ chains are unchanged, chain 15 on ``axil_clk`` included.
 =============
 
 Release 1.2 is revision 2 after a power recovery: clock-tree cells of
-release 1.1 resized in place, with no function changed and no cell moved,
+release 1.1, and one logic cell on the defect counter, resized in place,
+with no function changed and no cell moved,
 so the ID, the registers, the ports, the pins and their order, the outline
 and the TopMetal1 straps are release 1.1's. ``make lp-views`` writes its
 hand-off views into ``build/rev2_lp/pnr/views/`` by the rules of section
@@ -180,28 +181,29 @@ hand-off views into ``build/rev2_lp/pnr/views/`` by the rules of section
 chip, the views of release 1.2 replace those of release 1.1 one for one;
 the scan chains are unchanged.
 
-It takes 71.2 mW on the testbench's sustained workload against release
-1.1's 75.5 mW, of which the tree cells and clock gates take 16.65 mW
-against 20.7 mW (run 10). The clock latencies move by a few picoseconds, within the
+It takes 71.3 mW on the testbench's sustained workload against release
+1.1's 75.5 mW, of which the tree cells and clock gates take 16.71 mW
+against 20.7 mW (run 11). The clock latencies move by a few picoseconds, within the
 bounds that the chip's balance of its four segmenters allows (50 ps at the
 slow corner, 25 ps at the fast one).
 
-.. table:: Clock latency from pin to registers, release 1.2 (run 10, sign-off)
+.. table:: Clock latency from pin to registers, release 1.2 (run 11, sign-off)
 
    ==============  ===========  ===========  ================================
    Clock           Slow (ns)    Fast (ns)    Release 1.1, slow and fast (ns)
    ==============  ===========  ===========  ================================
-   ``clk``         1.664        0.742        1.651, 0.741
+   ``clk``         1.663        0.742        1.651, 0.741
    ``axil_clk``    1.594        0.682        1.594, 0.682
    ==============  ===========  ===========  ================================
 
 The chip's fill was taken to keep 1.0 um from the macro's shapes, as the
 flow's fill rules do (specification, section 9.2). Fill placed closer
 adds more capacitance than the 10% that the slack floor allows for. With
-that fill, the fill-aware timing reads about -0.09 ns of setup on the
-defect counter's increment at the slow corner in release 1.1 as in
-release 1.2, and 0.17 ns of ``clk`` skew; the chip must budget this path
-or keep fill away from the counter's wiring near the east edge.
+that fill, release 1.2 keeps +0.059 ns of setup at the slow corner, on the
+defect counter's increment, and its clock slew stays within 0.2 ns, but
+the ``clk`` skew at the registers reads 0.161 ns against the 0.158 ns of
+the views' budget (run 11). Where the chip fills over the macro, its
+timing must allow for 3 ps more ``clk`` skew inside it.
 
 The kit's extra DRC rules were run once on release 1.2's GDS, outside CI
-and the release run (run 10, section 6).
+and the release run (run 11).

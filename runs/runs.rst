@@ -29,4 +29,5 @@ stage does not give.
    08   2827155, release 1.0.1  release    +0.428    0.00      +0.092    0         0      1,367,816   08_release_1_0_1.rst
    09   3d4c036, release 1.1    release    +0.163    0.00      +0.092    \-        0      1,377,175   09_release_1_1.rst
    10   9e10a96, release 1.2    release    +0.156    0.00      +0.078    \-        0      1,359,889   10_release_1_2.rst
+   11   e7a3965, release 1.2    release    +0.341    0.00      +0.078    \-        0      1,360,858   11_release_1_2_repair.rst
    ===  ======================  =========  ========  ========  ========  ========  =====  ==========  ===============================

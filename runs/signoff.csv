@@ -32,8 +32,8 @@ pns_segmenter-rev2,timed_endpoints,51942
 pns_segmenter-rev2,wire_length_um,4.01468e+06
 pns_segmenter-rev2-lp,bench_latency_cycles,21
 pns_segmenter-rev2-lp,bench_pixels_per_kcycle,1000
-pns_segmenter-rev2-lp,cell_area_um2,1.35989e+06
-pns_segmenter-rev2-lp,cells_added_removed_resized,1364
+pns_segmenter-rev2-lp,cell_area_um2,1.36086e+06
+pns_segmenter-rev2-lp,cells_added_removed_resized,1319
 pns_segmenter-rev2-lp,core_area_um2,2.80772e+06
 pns_segmenter-rev2-lp,die_area_um2,2.88305e+06
 pns_segmenter-rev2-lp,excepted_endpoints,412
@@ -41,8 +41,8 @@ pns_segmenter-rev2-lp,exceptions,6
 pns_segmenter-rev2-lp,hold_slack_ns,0.078415
 pns_segmenter-rev2-lp,multicycles,3
 pns_segmenter-rev2-lp,period_ns,6.25
-pns_segmenter-rev2-lp,power_mw,71.2093
-pns_segmenter-rev2-lp,setup_slack_ns,0.155969
+pns_segmenter-rev2-lp,power_mw,71.2721
+pns_segmenter-rev2-lp,setup_slack_ns,0.341456
 pns_segmenter-rev2-lp,synth_cells,67832
 pns_segmenter-rev2-lp,timed_endpoints,51942
-pns_segmenter-rev2-lp,wire_length_um,4.02119e+06
+pns_segmenter-rev2-lp,wire_length_um,4.02108e+06
