@@ -29,6 +29,9 @@ all: place
 # Release 1.2: power recovery on revision 2's layout
 -include eco/power.mk
 
+# Release 2.0: the 175 MHz grade of revision 2
+-include flow/grade175.mk
+
 $(BUILD):
 	mkdir -p $(BUILD)
 

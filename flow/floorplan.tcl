@@ -194,6 +194,54 @@ foreach count $sram_columns {
 }
 set memory_right $column_x
 
+# A variant in an earlier release's footprint puts each SRAM where that
+# release has it.
+proc read_footprint {def_file} {
+  set footprint [dict create macros {} pins {}]
+  set channel [open $def_file]
+  set dbu 1000.0
+  set section ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units]} { set dbu [expr {double($units)}] }
+    if {[regexp {^(COMPONENTS|PINS) } $line -> section]} continue
+    if {[regexp {^END PINS} $line]} break
+    if {[regexp {^END } $line]} { set section ""; continue }
+    if {$section eq "COMPONENTS" && [regexp {^\s+- (\S+) (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)} $line \
+          -> name master x y orient]} {
+      dict set footprint macros [string map {\\ {}} $name] [list $master [expr {$x / $dbu}] [expr {$y / $dbu}] $orient]
+    }
+    if {$section eq "PINS"} {
+      if {[regexp {^\s+- (\S+) \+ NET} $line -> pin]} {
+        set special [string match "*+ SPECIAL*" $line]
+        set layer ""
+      } elseif {!$special && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
+        set shape [list $x0 $y0 $x1 $y1]
+      } elseif {!$special && [regexp {\+ PLACED \( (-?\d+) (-?\d+) \) N} $line -> x y]} {
+        lassign $shape x0 y0 x1 y1
+        dict set footprint pins $pin [list $layer [expr {($x + ($x0 + $x1) / 2.0) / $dbu}] [expr {($y + ($y0 + $y1) / 2.0) / $dbu}] \
+          [expr {($x1 - $x0) / $dbu}] [expr {($y1 - $y0) / $dbu}]]
+      }
+    }
+  }
+  close $channel
+  return $footprint
+}
+
+if {[info exists footprint_def]} {
+  set footprint [read_footprint $footprint_def]
+  set orientations {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90}
+  foreach inst $line_srams {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![dict exists $footprint macros $name]} {
+      error "floorplan: $name is not in the footprint $footprint_def"
+    }
+    lassign [dict get $footprint macros $name] master x y orient
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [dict get $orientations $orient] -exact
+    puts [format "sram: %-48s footprint x %8.2f y %8.2f" [$inst getName] $x $y]
+  }
+}
+
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
 # ---------------------------------------------------------------------------
@@ -235,6 +283,17 @@ foreach name {transform classifier} {
   dict set region_bounds $name [list $region_x0 $region_x1]
 }
 dict set region_bounds tracker [list $region_x1 $core_x1]
+
+# In an earlier release's footprint the units keep that release's bands.
+if {[info exists footprint_regions]} {
+  set region_bounds [dict create]
+  set channel [open $footprint_regions]
+  while {[gets $channel line] >= 0} {
+    lassign $line name x0 x1
+    dict set region_bounds $name [list $x0 $x1]
+  }
+  close $channel
+}
 
 set region_file [open $build_dir/1_floorplan.regions w]
 foreach {name bounds} $region_bounds {
@@ -287,17 +346,36 @@ set spans [dict create \
   centre        [list [expr {($die_w - $clock_pin_span) / 2}] [expr {($die_w + $clock_pin_span) / 2}]] \
   west_half     [list $memory_right [expr {$die_w / 2}]]]
 
-foreach {group values} $pin_groups {
-  lassign $values edge span patterns
-  set names {}
-  foreach port [get_ports $patterns] {
-    lappend names [get_full_name $port]
+if {[info exists footprint_def]} {
+  # Every pin takes the footprint's layer, place and size.
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {![dict exists $footprint pins $name]} {
+      error "floorplan: pin $name is not in the footprint $footprint_def"
+    }
+    lassign [dict get $footprint pins $name] layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    foreach pin [[$block findBTerm $name] getBPins] {
+      $pin setPlacementStatus PLACED
+    }
   }
-  lassign [dict get $spans $span] from to
-  set_io_pin_constraint -pin_names $names -region [format "%s:%.2f-%.2f" $edge $from $to]
-  puts [format "pins: %-13s %3d on %-6s %8.2f to %8.2f" $group [llength $names] $edge $from $to]
+  if {[llength [get_ports *]] != [dict size [dict get $footprint pins]]} {
+    error "floorplan: [llength [get_ports *]] ports, [dict size [dict get $footprint pins]] signal pins in the footprint"
+  }
+  puts "pins: [dict size [dict get $footprint pins]] placed as in the footprint $footprint_def"
+} else {
+  foreach {group values} $pin_groups {
+    lassign $values edge span patterns
+    set names {}
+    foreach port [get_ports $patterns] {
+      lappend names [get_full_name $port]
+    }
+    lassign [dict get $spans $span] from to
+    set_io_pin_constraint -pin_names $names -region [format "%s:%.2f-%.2f" $edge $from $to]
+    puts [format "pins: %-13s %3d on %-6s %8.2f to %8.2f" $group [llength $names] $edge $from $to]
+  }
+  place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
 }
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
 
 write_db $build_dir/1_floorplan.odb
 write_def $build_dir/1_floorplan.def

@@ -207,3 +207,12 @@ set route_iterations    64
 
 # Plain fill alone, because the kit's decap cells break Metal1 spacing.
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# ---------------------------------------------------------------------------
+# Variant
+# ---------------------------------------------------------------------------
+
+# A variant of the layout, such as a speed grade, gives a file of its own
+# settings, read last, in FLOW_SETTINGS.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
