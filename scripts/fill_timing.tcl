@@ -38,7 +38,14 @@ if {$step eq "session"} {
   lassign [dict get $corners $corner] corner_name sram_corner
   set libs [list $platform/lib/sg13g2_stdcell_$corner_name.lib \
                  $kit/sg13g2_sram/lib/${sram_master}_$sram_corner.lib]
-  set sdc  [dict get {func constraints/pns_segmenter.func.sdc shift constraints/pns_segmenter.shift.sdc} $mode]
+  # A variant, such as a speed grade, gives its own constraints by mode
+  set sdcs [dict create func constraints/pns_segmenter.func.sdc shift constraints/pns_segmenter.shift.sdc]
+  foreach {key variable} {func FILL_FUNC_SDC shift FILL_SHIFT_SDC} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+      dict set sdcs $key $::env($variable)
+    }
+  }
+  set sdc  [dict get $sdcs $mode]
   set spef [need $::env(FILL_PARASITICS)/$corner_name.spef]
   foreach file [concat $libs [list $tech_lef $cell_lef $sram_lef $sdc $::env(FILL_LAYOUT)]] {
     need $file
