@@ -65,7 +65,7 @@ $(PNR_DIR)/3_power_grid.sha: $(PNR_DIR)/2_scan_replace.odb FORCE
 	$(call stamp,$(PNR_DIR)/2_scan_replace.def flow/power_grid.tcl,Power_grid)
 
 $(PNR_DIR)/4_place.sha: $(PNR_DIR)/3_power_grid.odb FORCE
-	$(call stamp,$(PNR_DIR)/3_power_grid.def $(SDC_FUNC) flow/place.tcl flow/scan_stitch.tcl,Placement Scan)
+	$(call stamp,$(PNR_DIR)/3_power_grid.def $(SDC_FUNC) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl,Placement Scan)
 
 cts:          $(PNR_DIR)/5_cts.odb
 global-route: $(PNR_DIR)/6_global_route.odb

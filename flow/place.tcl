@@ -17,13 +17,17 @@ set_routing_layers -signal $signal_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
 # ---------------------------------------------------------------------------
-# Global placement and scan chains
+# Global placement, spare cells and scan chains
 # ---------------------------------------------------------------------------
 
 # Placement leaves the netlist alone. Its own buffering chained the scan
 # enable, which reaches every flop, through over 40 buffers (6 ns) in one
 # run, and setup repair could not undo that.
 global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
+
+if {[info exists spare_grid]} {
+  source flow/spares.tcl
+}
 
 if {$scan_stitch} {
   source flow/scan_stitch.tcl

@@ -5,6 +5,7 @@
 
 import argparse
 import fnmatch
+import math
 import os
 import re
 import sys
@@ -14,7 +15,7 @@ ASPECT_TOLERANCE = 0.01
 BALANCE_TOLERANCE = 0.01
 ORIENTATIONS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E",
                 "MX": "FS", "MY": "FN", "MXR90": "FW", "MYR90": "FE"}
-CHECKS = ("utilization", "outline", "keepout", "pins", "macros", "regions", "chains", "layers")
+CHECKS = ("utilization", "outline", "keepout", "pins", "macros", "regions", "chains", "spares", "layers")
 
 
 # ---------------------------------------------------------------------------
@@ -45,7 +46,14 @@ def tcl_words(text):
     return words
 
 
-def read_settings(path):
+def read_settings(paths):
+    settings = {}
+    for path in paths:
+        settings.update(read_settings_file(path))
+    return settings
+
+
+def read_settings_file(path):
     text = open(path).read()
     settings = {}
     for match in re.finditer(r"^set\s+(\w+)\s+", text, re.M):
@@ -375,13 +383,18 @@ def check_regions(verdict, settings, start, placed, regions, macros):
                          % (name, label, 100 * density, free, 100 * density_limit))
 
 
-def check_chains(verdict, settings, layout, macros):
+def net_maps(layout):
     pin_net = {}
     loads = {}
     for net, connections in layout["nets"].items():
         for instance, pin in connections:
             pin_net[(instance, pin)] = net
             loads.setdefault(net, []).append((instance, pin))
+    return pin_net, loads
+
+
+def trace_chains(settings, layout, macros):
+    pin_net, loads = net_maps(layout)
 
     def follow(net):
         """Scan inputs and scan output ports behind a net, through buffers and inverters."""
@@ -402,9 +415,8 @@ def check_chains(verdict, settings, layout, macros):
                     queue.append(pin_net.get((instance, "Y")))
         return found, ports
 
-    scan_flops = {n for n, c in layout["components"].items() if macros[c["master"]]["pins"].get("SCD")}
     clock_of = clock_tracer(layout, macros, pin_net)
-    seen = set()
+    chain_of = {}
     lengths = {}
     problems = []
     chains = tcl_words(settings["scan_chains"])
@@ -418,10 +430,10 @@ def check_chains(verdict, settings, layout, macros):
                 if not flops:
                     break
                 flop = flops[0]
-                if len(flops) > 1 or flop in seen:
+                if len(flops) > 1 or flop in chain_of:
                     problems.append("chain %d forks at %s" % (index, flop))
                     break
-                seen.add(flop)
+                chain_of[flop] = index
                 clocks.add(clock_of(flop))
                 length, last = length + 1, flop
                 net = pin_net.get((flop, "Q"))
@@ -433,14 +445,135 @@ def check_chains(verdict, settings, layout, macros):
                 problems.append("chain %d ends on %s" % (index, last))
             lengths.setdefault(clock, []).append(length)
             index += 1
+    return {"chain_of": chain_of, "lengths": lengths, "problems": problems, "count": index}
+
+
+def check_chains(verdict, settings, layout, macros, chains):
+    scan_flops = {n for n, c in layout["components"].items() if macros[c["master"]]["pins"].get("SCD")}
+    seen = set(chains["chain_of"])
+    problems = chains["problems"]
     unchained = len(scan_flops - seen)
     verdict.line("chains", not problems and unchained == 0,
-                 "%d chains, %d of %d scan flops on them%s" % (index, len(seen), len(scan_flops),
+                 "%d chains, %d of %d scan flops on them%s" % (chains["count"], len(seen), len(scan_flops),
                                                                 "; " + "; ".join(problems[:4]) if problems else ""))
-    for clock, values in lengths.items():
+    for clock, values in chains["lengths"].items():
         spread = (max(values) - min(values)) / max(1, max(values))
         verdict.line("chains", spread <= BALANCE_TOLERANCE or len(values) == 1,
                      "%-8s %2d chains of %d to %d flops" % (clock, len(values), min(values), max(values)))
+
+
+def check_spares(verdict, settings, layout, macros, chains):
+    prefix = settings["spare_prefix"]
+    columns, rows = (int(value) for value in tcl_words(settings["spare_grid"]))
+    words = tcl_words(settings["spare_ties"]) + tcl_words(settings["spare_cells"])
+    kinds = dict(zip(words[0::2], words[1::2]))
+    ties = set(tcl_words(settings["spare_ties"])[1::2])
+    pin_net, loads = net_maps(layout)
+    components = layout["components"]
+
+    # Grid points, less those in the keep-out
+    core = core_box(layout)
+    pitch_x = (core[2] - core[0]) / columns
+    pitch_y = (core[3] - core[1]) / rows
+    keepout = keepout_box(settings, layout)
+    points = {(row, column): (core[0] + (column + 0.5) * pitch_x, core[1] + (row + 0.5) * pitch_y)
+              for row in range(rows) for column in range(columns)}
+    points = {key: (x, y) for key, (x, y) in points.items() if x < keepout[0] or y < keepout[1]}
+
+    # Groups and cells by kind
+    pattern = re.compile(r"%s_(\d+)_(\d+)_(\w+)$" % re.escape(prefix))
+    found = {}
+    stray = []
+    for name in components:
+        match = pattern.match(name)
+        if not match:
+            continue
+        key, kind = (int(match.group(1)), int(match.group(2))), match.group(3)
+        if key in points and kind in kinds:
+            found.setdefault(key, {})[kind] = name
+        else:
+            stray.append(name)
+    missing, wrong, resized = [], [], []
+    counts = dict.fromkeys(kinds, 0)
+    for (row, column), kind in ((key, kind) for key in sorted(points) for kind in kinds):
+        name = found.get((row, column), {}).get(kind)
+        if name is None:
+            missing.append("%s_%d_%d_%s" % (prefix, row, column, kind))
+            continue
+        actual, master = components[name]["master"], kinds[kind]
+        if re.sub(r"_\d+$", "", actual) != re.sub(r"_\d+$", "", master):
+            wrong.append("%s %s" % (name, actual))
+            continue
+        counts[kind] += 1
+        if actual != master:
+            resized.append("%s %s" % (name, actual))
+    groups = sum(1 for cells in found.values() if len(cells) == len(kinds))
+    verdict.line("spares", not missing and not wrong and not stray,
+                 "%d of %d groups complete on the %d x %d grid, %s%s%s%s%s"
+                 % (groups, len(points), columns, rows, ", ".join("%d %s" % (counts[k], k) for k in kinds),
+                    "; missing: " + ", ".join(missing[:4]) if missing else "",
+                    "; other masters: " + ", ".join(wrong[:4]) if wrong else "",
+                    "; off the grid: " + ", ".join(stray[:4]) if stray else "",
+                    "; resized by repair: " + ", ".join(resized[:4]) if resized else ""))
+
+    # Each group in its own cell of the grid
+    outside, farthest = [], 0.0
+    for (row, column), cells in sorted(found.items()):
+        boxes = [footprint(components[name], macros) for name in cells.values()]
+        x = (min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2
+        y = (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2
+        farthest = max(farthest, math.hypot(x - points[(row, column)][0], y - points[(row, column)][1]))
+        if int((x - core[0]) // pitch_x) != column or int((y - core[1]) // pitch_y) != row:
+            outside.append("%s_%d_%d" % (prefix, row, column))
+    verdict.line("spares", found and not outside,
+                 "every group in its grid cell of %.0f x %.0f um, at most %.1f um from its centre%s"
+                 % (pitch_x, pitch_y, farthest, "; outside: " + ", ".join(outside[:4]) if outside else ""))
+
+    def driver(net):
+        for instance, pin in loads.get(net, []):
+            if instance != "PIN" and macros[components[instance]["master"]]["pins"].get(pin) == "OUTPUT":
+                return instance
+        return None
+
+    def tied(name, pin):
+        source = driver(pin_net.get((name, pin)))
+        return source is not None and components[source]["master"] in ties
+
+    # Logic spares: inputs on tie cells, outputs open
+    flops = [name for cells in found.values() for name in cells.values()
+             if macros[components[name]["master"]]["pins"].get("SCD")]
+    logic = [name for cells in found.values() for kind, name in cells.items()
+             if kind in tcl_words(settings["spare_cells"])[0::2] and name not in flops]
+    problems = []
+    for name in sorted(logic):
+        for pin, direction in macros[components[name]["master"]]["pins"].items():
+            net = pin_net.get((name, pin))
+            if direction == "INPUT" and not tied(name, pin):
+                problems.append("%s %s not tied" % (name, pin))
+            elif direction == "OUTPUT" and net is not None and len(loads[net]) > 1:
+                problems.append("%s %s drives %d pins" % (name, pin, len(loads[net]) - 1))
+    verdict.line("spares", logic and not problems, "%d logic spares with every input tied and every output open%s"
+                 % (len(logic), "; " + "; ".join(problems[:4]) if problems else ""))
+
+    # Spare flops: data tied, clocked from the port, on a chain
+    clock = settings["spare_clock"]
+    clock_of = clock_tracer(layout, macros, pin_net)
+    problems = []
+    per_chain = {}
+    for name in sorted(flops):
+        if not tied(name, "D"):
+            problems.append("%s D not tied" % name)
+        source = clock_of(name)
+        if source != clock:
+            problems.append("%s clocked from %s" % (name, source))
+        if name in chains["chain_of"]:
+            per_chain[chains["chain_of"][name]] = per_chain.get(chains["chain_of"][name], 0) + 1
+        else:
+            problems.append("%s on no chain" % name)
+    spread = "on %d chains, %d to %d a chain" % (len(per_chain), min(per_chain.values()), max(per_chain.values())) \
+        if per_chain else "on no chain"
+    verdict.line("spares", flops and not problems, "%d spare flops with D tied, clocked from %s, %s%s"
+                 % (len(flops), clock, spread, "; " + "; ".join(problems[:4]) if problems else ""))
 
 
 def clock_tracer(layout, macros, pin_net):
@@ -484,12 +617,13 @@ def check_layers(verdict, settings, layout):
 
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed layout to the floorplan targets.")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", nargs="+", default=["flow/settings.tcl"], help="later files override earlier ones")
     parser.add_argument("--start", default="build/pnr/3_power_grid.def", help="layout before placement")
     parser.add_argument("--placed", default="build/pnr/4_place.def")
     parser.add_argument("--regions", default="build/pnr/1_floorplan.regions")
-    parser.add_argument("--only", nargs="*", choices=CHECKS, default=list(CHECKS))
+    parser.add_argument("--only", nargs="*", choices=CHECKS)
     args = parser.parse_args()
+    only = list(CHECKS) if args.only is None else args.only
 
     settings = read_settings(args.settings)
     macros = read_lef([setting_path(settings, name) for name in ("tech_lef", "cell_lef", "sram_lef")])
@@ -500,21 +634,26 @@ def main():
     start["row_height"] = placed["row_height"] = row_height
 
     verdict = Verdict()
-    if "utilization" in args.only:
+    if "utilization" in only:
         check_utilization(verdict, settings, start, macros)
-    if "outline" in args.only:
+    if "outline" in only:
         check_outline(verdict, settings, placed)
-    if "keepout" in args.only:
+    if "keepout" in only:
         check_keepout(verdict, settings, placed, macros)
-    if "pins" in args.only:
+    if "pins" in only:
         check_pins(verdict, settings, placed, regions, macros)
-    if "macros" in args.only:
+    if "macros" in only:
         check_macros(verdict, settings, placed, regions, macros)
-    if "regions" in args.only:
+    if "regions" in only:
         check_regions(verdict, settings, start, placed, read_regions(args.regions), macros)
-    if "chains" in args.only:
-        check_chains(verdict, settings, placed, macros)
-    if "layers" in args.only:
+    chains = trace_chains(settings, placed, macros) if {"chains", "spares"} & set(only) else None
+    if "chains" in only:
+        check_chains(verdict, settings, placed, macros, chains)
+    if "spares" in only and "spare_grid" in settings:
+        check_spares(verdict, settings, placed, macros, chains)
+    elif "spares" in only and args.only is not None:
+        verdict.line("spares", False, "the settings name no spares")
+    if "layers" in only:
         check_layers(verdict, settings, placed)
 
     print("FLOORPLAN %s (%d missed)" % ("PASS" if verdict.misses == 0 else "FAIL", verdict.misses))
