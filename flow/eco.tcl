@@ -31,7 +31,10 @@ foreach {layer adjustment} $route_adjustments {
 # Sign-off's own extraction is preferred, because it scales capacitance by
 # corner. Without a sign-off run the stage extracts at nominal.
 set parasitics {}
-foreach spef [glob -nocomplain build/signoff/$design/parasitics/*.spef] {
+if {![info exists signoff_parasitics]} {
+  set signoff_parasitics build/signoff/$design/parasitics
+}
+foreach spef [glob -nocomplain $signoff_parasitics/*.spef] {
   foreach corner {slow fast} {
     if {[string match -nocase *$corner* [file tail $spef]]} { dict set parasitics $corner $spef }
   }

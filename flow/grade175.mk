@@ -31,12 +31,14 @@ G175_MAKE = $(MAKE) BUILD=$(G175_DIR) SDC_FUNC=$(G175_SDC_FUNC) SETTINGS="$(SETT
 g175-synth: $(REV2_DIR)/src.done
 	$(G175_MAKE) synth
 
-# The footprint is release 1.2's routed layout.
-g175-place g175-cts g175-route g175-eco g175-gds: g175-%: g175-synth $(LP_PNR_DIR)/final.odb
+# The footprint is read from release 1.0's floorplan. The early run's
+# frozen check compares it with release 1.2's routed layout.
+g175-place g175-cts g175-route g175-eco g175-gds g175-check-floorplan g175-check-route: g175-%: g175-synth \
+  $(PNR_DIR)/1_floorplan.odb
 	$(G175_MAKE) $*
 
-g175-check-floorplan g175-early g175-check-route: g175-%: g175-synth $(LP_PNR_DIR)/final.odb
-	$(G175_MAKE) $*
+g175-early: g175-synth $(PNR_DIR)/1_floorplan.odb $(LP_PNR_DIR)/final.odb
+	$(G175_MAKE) early
 
 # ---------------------------------------------------------------------------
 # Function of the routed netlist

@@ -25,9 +25,10 @@ set fast_libs       [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # ---------------------------------------------------------------------------
 
 # The grade keeps release 1.2's footprint: pins, SRAM places and the units'
-# bands are read from its routed layout and release 1.0's floorplan. The
-# grade's netlist is 1.3% larger, so the core and the bands start fuller.
-set footprint_def       build/rev2_lp/pnr/final.def
+# bands are read from release 1.0's floorplan, which releases 1.1 and 1.2
+# keep. The grade's netlist is 1.3% larger, so the core and the bands start
+# fuller.
+set footprint_def       build/pnr/1_floorplan.def
 set footprint_regions   build/pnr/1_floorplan.regions
 set target_utilization  0.631
 set region_density      0.725
@@ -62,3 +63,10 @@ set spare_ties {
   tielo  sg13g2_tielo
   tiehi  sg13g2_tiehi
 }
+
+# ---------------------------------------------------------------------------
+# Finishing
+# ---------------------------------------------------------------------------
+
+# The routed database's repair reads the grade's own sign-off extraction.
+set signoff_parasitics  build/signoff/pns_segmenter-175/parasitics
