@@ -78,7 +78,10 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $limit_misses == 0} {
 remove_fillers
 global_route -start_incremental
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin $setup_margin
+}
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental

@@ -308,60 +308,6 @@ foreach {name bounds} $region_bounds {
 close $region_file
 
 # ---------------------------------------------------------------------------
-# Loop region
-# ---------------------------------------------------------------------------
-
-# A variant may hold the class-noise loop, its pre-read stage and the
-# variance file in one square: the named registers and the logic of every
-# path into them, at the given density around the given centre.
-if {[info exists loop_region_cells]} {
-  set members [dict create]
-  set inputs {}
-  foreach cell [all_registers -cells] {
-    foreach pattern $loop_region_cells {
-      if {[string match $pattern [get_full_name $cell]]} {
-        dict set members [get_full_name $cell] 1
-        lappend inputs {*}[get_pins -of_objects $cell -filter "name == D"]
-        break
-      }
-    }
-  }
-  set registers [dict size $members]
-  foreach cell [get_fanin -to $inputs -only_cells] {
-    set lib_cell [get_lib_cells -of_objects $cell]
-    if {[get_property $lib_cell is_sequential] || [string match "*gcp*" [get_property $lib_cell name]]} continue
-    if {[get_property $lib_cell is_macro]} continue
-    dict set members [get_full_name $cell] 1
-  }
-  set area 0.0
-  set group_insts {}
-  foreach name [dict keys $members] {
-    set inst [$block findInst $name]
-    set master [$inst getMaster]
-    if {[dict exists $scan_twins [$master getName]]} {
-      set master [$db findMaster [dict get $scan_twins [$master getName]]]
-    }
-    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    lappend group_insts $inst
-  }
-  lassign $loop_region_centre centre_x centre_y
-  set side [expr {sqrt($area / $loop_region_density)}]
-  set x0 [snap_down [expr {$centre_x - $side / 2}] $core_x0 $site_width]
-  set y0 [snap_down [expr {$centre_y - $side / 2}] $core_y0 $row_height]
-  set x1 [snap_up [expr {$centre_x + $side / 2}] $core_x0 $site_width]
-  set y1 [snap_up [expr {$centre_y + $side / 2}] $core_y0 $row_height]
-  set region [odb::dbRegion_create $block loop]
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-  set group [odb::dbGroup_create $region loop]
-  foreach inst $group_insts {
-    $group addInst $inst
-  }
-  puts [format "region: loop       x %8.2f to %8.2f, y %8.2f to %8.2f, %d registers and %d cells, %.0f um2, density %.1f %%" \
-    $x0 $x1 $y0 $y1 $registers [expr {[llength $group_insts] - $registers}] $area \
-    [expr {100.0 * $area / (($x1 - $x0) * ($y1 - $y0))}]]
-}
-
-# ---------------------------------------------------------------------------
 # Keep-out
 # ---------------------------------------------------------------------------
 

@@ -16,10 +16,15 @@ G175_NAME      = $(DESIGN)-175
 G175_SPEF_DIR  = $(BUILD)/signoff/$(G175_NAME)/parasitics
 G175_HANDOFF   = $(G175_DIR)/handoff
 
+# Sign-off's extraction of the detailed route, which the routed database's
+# repair reads
+G175_ROUTE_SPEF_RUN = $(BUILD)/signoff/g175_route
+G175_ROUTE_SPEF_DIR = $(G175_ROUTE_SPEF_RUN)/parasitics
+
 G175_MAKE = $(MAKE) BUILD=$(G175_DIR) SDC_FUNC=$(G175_SDC_FUNC) SETTINGS="$(SETTINGS) $(G175_SETTINGS)" \
             FLOW_SETTINGS=$(G175_SETTINGS) RTL_FILES="$(REV2_RTL_FILES)" UNITS="$(REV2_UNITS)" \
             SIGNOFF_CONFIG=$(G175_CONFIG) LOOP_FUNC_SDC=$(G175_SDC_FUNC) HANDOFF_DIR=$(G175_HANDOFF) \
-            ECO_PARASITICS="$(G175_SPEF_DIR)/*.spef"
+            ECO_PARASITICS="$(G175_ROUTE_SPEF_DIR)/*.spef"
 
 .PHONY: g175-synth g175-place g175-cts g175-route g175-eco g175-gds g175-check-floorplan g175-early \
         g175-check-route g175-equivalence g175-views g175-scan-sim g175-xcheck g175-loop-check g175-fill-timing
@@ -33,9 +38,23 @@ g175-synth: $(REV2_DIR)/src.done
 
 # The footprint is read from release 1.0's floorplan. The early run's
 # frozen check compares it with release 1.2's routed layout.
-g175-place g175-cts g175-route g175-eco g175-gds g175-check-floorplan g175-check-route: g175-%: g175-synth \
-  $(PNR_DIR)/1_floorplan.odb
+g175-place g175-cts g175-route g175-check-floorplan: g175-%: g175-synth $(PNR_DIR)/1_floorplan.odb
 	$(G175_MAKE) $*
+
+g175-eco g175-gds g175-check-route: g175-%: g175-route
+	$(MAKE) $(G175_ROUTE_SPEF_DIR)/slow_1p08V_125C.spef
+	$(G175_MAKE) $*
+
+$(G175_ROUTE_SPEF_RUN).sha: FORCE
+	$(call stamp,$(G175_PNR_DIR)/7_detail_route.def $(G175_CONFIG))
+
+$(G175_ROUTE_SPEF_DIR)/slow_1p08V_125C.spef: $(G175_ROUTE_SPEF_RUN).sha
+	signoff run $(G175_CONFIG) --only parasitics -D stage=7_detail_route -j $(THREADS) --out $(G175_ROUTE_SPEF_RUN) \
+	  > $(G175_ROUTE_SPEF_RUN).log 2>&1 || { tail -20 $(G175_ROUTE_SPEF_RUN).log; exit 1; }
+	@for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	  test -s $(G175_ROUTE_SPEF_DIR)/$$corner.spef || { echo "no parasitics for $$corner in $(G175_ROUTE_SPEF_DIR)"; exit 1; }; \
+	done
+	@touch $@
 
 g175-early: g175-synth $(PNR_DIR)/1_floorplan.odb $(LP_PNR_DIR)/final.odb
 	$(G175_MAKE) early
@@ -60,6 +79,30 @@ g175-xcheck: rev2-xcheck
 
 g175-views: g175-gds
 	$(G175_MAKE) views views-check views-check-fault
+	$(MAKE) g175-footprint g175-footprint-fault
+
+# The grade's abstract must have release 1.2's pins, outline and keep-out
+# opening. Antenna figures are the grade's own.
+G175_LEF       = $(G175_PNR_DIR)/views/$(DESIGN).lef
+G175_LEF_START = $(LP_PNR_DIR)/views/$(DESIGN).lef
+G175_LEF_FAULT = $(G175_HANDOFF)/footprint_fault
+
+.PHONY: g175-footprint g175-footprint-fault
+
+g175-footprint: $(G175_LEF) $(G175_LEF_START)
+	$(PYTHON) scripts/lef_footprint.py --reference $(G175_LEF_START) --lef $(G175_LEF)
+
+# The check must fail on a copy of the abstract with the clk pin one track
+# to the east.
+g175-footprint-fault: $(G175_LEF) $(G175_LEF_START)
+	@mkdir -p $(G175_LEF_FAULT)
+	awk '/PIN clk$$/ {pin = 1} pin && /^ *RECT/ && !done {$$2 += 0.48; $$4 += 0.48; done = 1} {print}' \
+	  $(G175_LEF) > $(G175_LEF_FAULT)/$(DESIGN).lef
+	@! $(PYTHON) scripts/lef_footprint.py --reference $(G175_LEF_START) --lef $(G175_LEF_FAULT)/$(DESIGN).lef \
+	  > $(G175_LEF_FAULT)/check.log
+	@grep -q "^MISS pin clk shapes differ" $(G175_LEF_FAULT)/check.log \
+	  || { cat $(G175_LEF_FAULT)/check.log; echo "g175-footprint-fault: failed for another reason"; exit 1; }
+	@echo "g175-footprint-fault: the footprint check fails on a moved clk pin, as it must"
 
 # The loop on sign-off's parasitics; the fill-aware timing runs it with fill
 g175-loop-check: g175-eco

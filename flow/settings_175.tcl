@@ -33,12 +33,6 @@ set footprint_regions   build/pnr/1_floorplan.regions
 set target_utilization  0.631
 set region_density      0.725
 
-# The class-noise loop, its pre-read stage and the variance file share one
-# square in the tracker band, where the release's placement put them.
-set loop_region_cells   {u_noise_tracker/*variance* u_noise_tracker/pre_*}
-set loop_region_centre  {1800.0 420.0}
-set loop_region_density 0.65
-
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
@@ -68,5 +62,8 @@ set spare_ties {
 # Finishing
 # ---------------------------------------------------------------------------
 
-# The routed database's repair reads the grade's own sign-off extraction.
-set signoff_parasitics  build/signoff/pns_segmenter-175/parasitics
+# The routed database's repair reads sign-off's extraction of the detailed
+# route, which reads long nets slower than the router's own, and keeps
+# 30 ps in hand for the wires that it routes again.
+set signoff_parasitics  build/signoff/g175_route/parasitics
+set eco_setup_margin    0.03
