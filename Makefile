@@ -57,16 +57,43 @@ unit-benches:
 early: $(BUILD)/pnr/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/4_place.def -j $(THREADS)
 
-# Full sign-off from a clean checkout: layout to GDS, views, own checks. The
-# loop check reads sign-off's parasitics, so it follows the run.
-# After a change that moves the main figures: make signoff SIGNOFF_ARGS=--record
+# Full sign-off from a clean checkout: layouts to GDS, views, own checks
+# and the sign-off runs of releases 1.0.1, 1.1, 1.2 and 2.0. After a change
+# that moves the main figures: make signoff SIGNOFF_ARGS=--record
 SIGNOFF_ARGS ?=
 
-signoff: gds views views-check views-check-fault checks check-floorplan check-route equivalence equivalence-copy-fault
+# Release 1.0's floorplan and revision 2's sources come first, because both
+# streams read them. Then the releases' layouts and checks run beside the
+# grade's, and the sign-off runs follow in the same two streams: the
+# releases one after another, the grade beside them. Each stream is a
+# serial make of its own.
+RELEASE_CHECKS = gds views views-check views-check-fault checks check-floorplan check-route equivalence \
+                 equivalence-copy-fault
+REV2_CHECKS    = rev2-layout rev2-gds rev2-route-check rev2-route-check-fault rev2-views rev2-unit-benches \
+                 rev2-xcheck rev2-scan-sim rev2-equivalence
+LP_CHECKS      = lp-layout lp-gds lp-route-check lp-route-check-fault lp-views lp-scan-sim lp-equivalence
+
+signoff:
+	$(MAKE) -j1 $(PNR_DIR)/1_floorplan.odb $(REV2_DIR)/src.done
+	$(MAKE) -j2 signoff-release-checks signoff-175-stream-checks
+	$(MAKE) -j2 signoff-release-runs signoff-175-stream-run
+
+.PHONY: signoff-release-checks signoff-release-runs signoff-175-stream-checks signoff-175-stream-run
+
+signoff-release-checks:
+	$(MAKE) -j1 $(RELEASE_CHECKS) $(REV2_CHECKS) $(LP_CHECKS)
+
+signoff-release-runs:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
-	$(MAKE) loop-check loop-check-fault
-	$(MAKE) signoff-rev2
-	$(MAKE) signoff-lp
+	$(MAKE) -j1 loop-check loop-check-fault
+	$(MAKE) -j1 signoff-rev2
+	$(MAKE) -j1 signoff-lp
+
+signoff-175-stream-checks:
+	$(MAKE) -j1 signoff-175-checks G175_SOURCES= G175_FOOTPRINT=
+
+signoff-175-stream-run:
+	$(MAKE) -j1 signoff-175-run G175_SOURCES= G175_FOOTPRINT=
 
 # Revision 2, the ECO on release 1.0's routed layout, after the release
 signoff-rev2: rev2-layout rev2-gds rev2-route-check rev2-route-check-fault rev2-views rev2-unit-benches rev2-xcheck \

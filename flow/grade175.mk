@@ -33,12 +33,17 @@ G175_MAKE = $(MAKE) BUILD=$(G175_DIR) SDC_FUNC=$(G175_SDC_FUNC) SETTINGS="$(SETT
 # Synthesis and layout
 # ---------------------------------------------------------------------------
 
-g175-synth: $(REV2_DIR)/src.done
+# The footprint is read from release 1.0's floorplan, and the early run's
+# frozen check compares the placed grade with release 1.2's routed layout.
+# A parallel run builds the patched sources and the floorplan first and
+# then leaves them out here.
+G175_SOURCES   ?= $(REV2_DIR)/src.done
+G175_FOOTPRINT ?= $(PNR_DIR)/1_floorplan.odb
+
+g175-synth: $(G175_SOURCES)
 	$(G175_MAKE) synth
 
-# The footprint is read from release 1.0's floorplan. The early run's
-# frozen check compares it with release 1.2's routed layout.
-g175-place g175-cts g175-route g175-check-floorplan: g175-%: g175-synth $(PNR_DIR)/1_floorplan.odb
+g175-place g175-cts g175-route g175-check-floorplan: g175-%: g175-synth $(G175_FOOTPRINT)
 	$(G175_MAKE) $*
 
 g175-eco g175-gds g175-check-route: g175-%: g175-route
@@ -56,7 +61,7 @@ $(G175_ROUTE_SPEF_DIR)/slow_1p08V_125C.spef: $(G175_ROUTE_SPEF_RUN).sha
 	done
 	@touch $@
 
-g175-early: g175-synth $(PNR_DIR)/1_floorplan.odb $(LP_PNR_DIR)/final.odb
+g175-early: g175-synth $(G175_FOOTPRINT) $(LP_PNR_DIR)/final.odb
 	$(G175_MAKE) early
 
 # ---------------------------------------------------------------------------
@@ -245,3 +250,26 @@ g175-check-floorplan-cases: g175-place
 	@grep -q "MISS spares .*missing: spare_0_0_inv" $(G175_SPARE_CASE)/case.log
 	@grep -q "MISS spares .*spare_0_1_nand2 Y drives" $(G175_SPARE_CASE)/case.log
 	@echo "check_floorplan fails on a missing spare and a driving spare output, as it must"
+
+# ---------------------------------------------------------------------------
+# Sign-off of the grade
+# ---------------------------------------------------------------------------
+
+# Layout, views and own checks, then the sign-off command's run and the
+# checks that read its parasitics. The grade's sources are revision 2's,
+# whose reset check runs with revision 2.
+G175_CHECKS = g175-gds g175-check-floorplan g175-check-floorplan-cases g175-check-route g175-equivalence \
+              g175-scan-sim
+
+.PHONY: signoff-175-checks signoff-175-run signoff-175
+
+signoff-175-checks: $(G175_CHECKS)
+	$(G175_MAKE) views views-check views-check-fault
+
+signoff-175-run:
+	$(MAKE) g175-footprint g175-footprint-fault
+	signoff run $(G175_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) g175-loop-check g175-fill-timing
+
+signoff-175: signoff-175-checks
+	$(MAKE) signoff-175-run
