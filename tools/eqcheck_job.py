@@ -41,9 +41,9 @@ def merge_gate_copies(text, gate_cell, copy_pattern, buffer_cell):
         pins = {pin: net.strip() for pin, net in pin_net.findall(body)}
         if cell == gate_cell:
             gates[name.strip()] = (match.start(), match.end(), pins)
-        elif re.match(r"sg13g2_(buf_\d+|dlygate\w+)$", cell):
+        elif re.match(r"sg13g2_(buf_\d+|dlygate\w+)$", cell) and "X" in pins:
             through[pins["X"]] = (pins["A"], 0)
-        elif re.match(r"sg13g2_inv_\d+$", cell):
+        elif re.match(r"sg13g2_inv_\d+$", cell) and "Y" in pins:
             through[pins["Y"]] = (pins["A"], 1)
 
     def source(net):
