@@ -22,6 +22,7 @@ namespace eval clock_tree {
   variable balance_rows {}
   variable clock ""
   variable count 0
+  variable placed [dict create]
 }
 
 # ---------------------------------------------------------------------------
@@ -78,6 +79,77 @@ proc clock_tree::regions {items limit_um capacity} {
 }
 
 # ---------------------------------------------------------------------------
+# Free room
+# ---------------------------------------------------------------------------
+
+# Row segments left free by the placement blockages, as {x0 y0 x1 y1}
+proc clock_tree::free_rows {} {
+  variable block
+  variable rows
+  if {[info exists rows]} {
+    return $rows
+  }
+  set blocked [lmap blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    set pieces [list [list [$box xMin] [$box xMax]]]
+    foreach cut $blocked {
+      lassign $cut cut_x0 cut_y0 cut_x1 cut_y1
+      if {$cut_y1 <= $y0 || $cut_y0 >= $y1} continue
+      set kept {}
+      foreach piece $pieces {
+        lassign $piece x0 x1
+        if {$cut_x0 > $x0} {
+          lappend kept [list $x0 [expr {min($x1, $cut_x0)}]]
+        }
+        if {$cut_x1 < $x1} {
+          lappend kept [list [expr {max($x0, $cut_x1)}] $x1]
+        }
+      }
+      set pieces $kept
+    }
+    foreach piece $pieces {
+      lassign $piece x0 x1
+      lappend rows [list $x0 $y0 $x1 $y1]
+    }
+  }
+  return $rows
+}
+
+# A point inside a macro, its halo or a blockage moves to the nearest row
+# with room, so that legalization never carries a tree cell across a macro
+# away from its loads. Without cts_free_margin points stay where they are.
+proc clock_tree::free_place {place} {
+  variable dbu
+  if {![info exists ::cts_free_margin]} {
+    return $place
+  }
+  lassign $place x y
+  set margin [expr {round($::cts_free_margin * $dbu)}]
+  set best $place
+  set best_distance ""
+  foreach row [free_rows] {
+    lassign $row x0 y0 x1 y1
+    if {$x1 - $x0 < 2 * $margin} continue
+    set free_x [expr {min(max($x, $x0 + $margin), $x1 - $margin)}]
+    set free_y [expr {$y >= $y0 && $y <= $y1 ? $y : ($y0 + $y1) / 2}]
+    set distance [expr {abs($free_x - $x) + abs($free_y - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best [list $free_x $free_y]
+      set best_distance $distance
+      if {$distance == 0} break
+    }
+  }
+  return $best
+}
+
+# ---------------------------------------------------------------------------
 # Netlist edits
 # ---------------------------------------------------------------------------
 
@@ -100,12 +172,19 @@ proc clock_tree::new_cell {master_name name place} {
   variable cells
   set master [$db findMaster $master_name]
   set inst [odb::dbInst_create $block $master $name]
-  lassign $place x y
   $inst setOrient R0
-  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  place_cell $inst $place
   $inst setPlacementStatus PLACED
   lappend cells $inst
   return $inst
+}
+
+proc clock_tree::place_cell {inst place} {
+  variable placed
+  lassign $place x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  dict set placed [$inst getName] $place
 }
 
 proc clock_tree::pin {inst name} {
@@ -120,7 +199,7 @@ proc clock_tree::unique {stem} {
 
 # A buffer at the centre of its loads, driving them on a new net
 proc clock_tree::drive {master_name stem loads} {
-  set place [centre $loads]
+  set place [free_place [centre $loads]]
   set name [unique $stem]
   set inst [new_cell $master_name $name $place]
   set net [new_net $name]
@@ -165,11 +244,17 @@ proc clock_tree::subtree {sinks stem} {
   return $buffer
 }
 
+# Registers under one head at most: the subtree's reach, or fewer where a
+# variant sets cts_region_capacity
+proc clock_tree::capacity {} {
+  expr {[info exists ::cts_region_capacity] ? $::cts_region_capacity : $::cts_fanout ** 3}
+}
+
 # Gated group: the gate, or one copy of it for each region, then its
 # buffer. Returns the heads' clock inputs.
 proc clock_tree::gated {gate sinks} {
   variable cells
-  set parts [regions $sinks $::cts_region_span [expr {$::cts_fanout ** 3}]]
+  set parts [regions $sinks $::cts_region_span [capacity]]
   set output [[pin $gate GCLK] getNet]
   set heads {}
   set index 0
@@ -185,10 +270,15 @@ proc clock_tree::gated {gate sinks} {
       set head_net [new_net "[$output getName]_region$index"]
       [pin $head GCLK] connect $head_net
     }
-    lassign [centre $part] x y
-    set master [$head getMaster]
-    $head setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    set place [free_place [centre $part]]
+    lassign $place x y
+    place_cell $head $place
     lassign [subtree $part [unique clk_group]] buffer_x buffer_y buffer_input
+    if {[info exists ::cts_free_margin]} {
+      set x $buffer_x
+      set y $buffer_y
+      place_cell $head [list $x $y]
+    }
     foreach iterm [$head_net getITerms] {
       if {[$iterm isInputSignal]} {
         $iterm disconnect
@@ -203,10 +293,67 @@ proc clock_tree::gated {gate sinks} {
   return $heads
 }
 
+# Gates whose enable arrives late are copied for every leaf's registers,
+# each copy driving them through its own gate buffer, and the copies hang
+# where the middles would be: a stand-in head and its gate buffer above,
+# so that a copy's clock pin sees the clock later and the depth stays.
+# Returns the copies' clock inputs with their buffers and registers.
+proc clock_tree::low_copies {gate sinks} {
+  variable gates
+  set output [[pin $gate GCLK] getNet]
+  set copies {}
+  set index 0
+  foreach part [clusters $sinks $::cts_fanout] {
+    set place [free_place [centre $part]]
+    if {$index == 0} {
+      set copy $gate
+      set copy_net $output
+      place_cell $copy $place
+    } else {
+      set copy [new_cell [[$gate getMaster] getName] "[$gate getName]_region$index" $place]
+      foreach name {GATE SCE} {
+        [pin $copy $name] connect [[pin $gate $name] getNet]
+      }
+      set copy_net [new_net "[$output getName]_region$index"]
+      [pin $copy GCLK] connect $copy_net
+    }
+    set buffer [drive $::cts_leaf_cell [unique clk_low]_gate_buffer $part]
+    [lindex $buffer 2] connect $copy_net
+    lappend copies [list {*}$place [pin $copy CLK] [[lindex $buffer 2] getInst] [lmap item $part {lindex $item 2}]]
+    lappend gates $copy
+    incr index
+  }
+  return $copies
+}
+
+# The copies by place, at most eight under each stand-in head
+proc clock_tree::low_heads {copies stem} {
+  variable groups
+  set heads {}
+  foreach part [clusters $copies $::cts_fanout] {
+    set group_stem [unique $stem]
+    set buffer [drive $::cts_gate_buffer ${group_stem}_gate_buffer $part]
+    set head [drive [lindex $::cts_head_cells 0] ${group_stem}_head [list $buffer]]
+    lappend groups [list [[lindex $buffer 2] getInst] {} [lmap copy $part {lindex $copy 3}] \
+      [concat {*}[lmap copy $part {lindex $copy 4}]] $clock_tree::clock [[lindex $head 2] getInst]]
+    lappend heads $head
+  }
+  return $heads
+}
+
+proc clock_tree::matches {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Ungated registers and SRAMs: regions, each under a stand-in head
 proc clock_tree::ungated {sinks stem} {
   set heads {}
-  foreach part [regions $sinks $::cts_region_span [expr {$::cts_fanout ** 3}]] {
+  foreach part [regions $sinks $::cts_region_span [capacity]] {
     variable groups
     lassign [subtree $part ${stem}] buffer_x buffer_y buffer_input
     set head [drive [lindex $::cts_head_cells 0] ${stem}_head [list [list $buffer_x $buffer_y $buffer_input]]]
@@ -228,6 +375,8 @@ proc clock_tree::build {clock} {
   # Sinks on the clock net and behind each gate
   set free {}
   set heads {}
+  set low {}
+  set low_gates [expr {[info exists ::cts_low_gates] ? $::cts_low_gates : {}}]
   foreach iterm [$root_net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
@@ -238,13 +387,20 @@ proc clock_tree::build {clock} {
           lappend sinks [list {*}[place_of $load] $load]
         }
       }
-      lappend heads {*}[gated $inst $sinks]
+      if {[matches [$inst getName] $low_gates]} {
+        lappend low {*}[low_copies $inst $sinks]
+      } else {
+        lappend heads {*}[gated $inst $sinks]
+      }
     } else {
       lappend free [list {*}[place_of $iterm] $iterm]
     }
   }
   if {[llength $free]} {
     lappend heads {*}[ungated $free ${clock}_free]
+  }
+  if {[llength $low]} {
+    lappend heads {*}[low_heads $low ${clock}_low]
   }
 
   # Taps over the heads, then the trunk. A tree of at most eight heads
@@ -253,11 +409,36 @@ proc clock_tree::build {clock} {
     $iterm disconnect
   }
   set top $heads
-  if {[llength $top] > $::cts_root_fanout} {
-    set top [lmap group [clusters $top $::cts_fanout] {drive $::cts_tap_cell ${clock}_tap $group}]
-  }
-  if {[llength $top] > $::cts_root_fanout} {
-    set top [lmap group [clusters $top $::cts_fanout] {drive $::cts_branch_cell ${clock}_branch $group}]
+  set together [expr {[info exists ::cts_branch_heads] ? $::cts_branch_heads : {}}]
+  if {[llength $together] && [llength $top] > $::cts_root_fanout} {
+    set own {}
+    set rest {}
+    foreach head $top {
+      if {[matches [[[lindex $head 2] getInst] getName] $together]} {
+        lappend own $head
+      } else {
+        lappend rest $head
+      }
+    }
+    if {![llength $own]} {
+      error "clock tree: no head matches cts_branch_heads"
+    }
+    set own_taps  [lmap group [clusters $own $::cts_fanout] {drive $::cts_tap_cell ${clock}_tap $group}]
+    set rest_taps [lmap group [clusters $rest $::cts_fanout] {drive $::cts_tap_cell ${clock}_tap $group}]
+    if {[llength $own_taps] > $::cts_fanout} {
+      error "clock tree: [llength $own_taps] taps for the heads of one branch"
+    }
+    set top [concat [list [drive $::cts_branch_cell ${clock}_branch $own_taps]] \
+      [lmap group [clusters $rest_taps $::cts_fanout] {drive $::cts_branch_cell ${clock}_branch $group}]]
+    puts [format "clock tree: %d heads in %d taps under %s" [llength $own] [llength $own_taps] \
+      [[[lindex $top 0 2] getInst] getName]]
+  } else {
+    if {[llength $top] > $::cts_root_fanout} {
+      set top [lmap group [clusters $top $::cts_fanout] {drive $::cts_tap_cell ${clock}_tap $group}]
+    }
+    if {[llength $top] > $::cts_root_fanout} {
+      set top [lmap group [clusters $top $::cts_fanout] {drive $::cts_branch_cell ${clock}_branch $group}]
+    }
   }
   set top [levels $top $::cts_trunk_cell ${clock}_trunk $::cts_trunk_fanout $::cts_root_fanout]
   set port_box [[$block findBTerm $clock] getBBox]
@@ -287,7 +468,7 @@ proc clock_tree::set_step {group step} {
   lassign $step buffer_master middle_master leaf_master head_master
   set insts   [list $buffer {*}$middles {*}$leaves]
   set masters [list $buffer_master {*}[lrepeat [llength $middles] $middle_master] \
-                 {*}[lrepeat [llength $leaves] $leaf_master]]
+                 {*}[lmap leaf $leaves {stronger $leaf_master $leaf 1}]]
   if {$head ne ""} {
     lappend insts $head
     lappend masters $head_master
@@ -301,10 +482,11 @@ proc clock_tree::set_step {group step} {
 # the middle of their range; stand-in heads also try each head cell
 proc clock_tree::group_steps {group} {
   set heads [expr {[lindex $group 5] eq "" ? {{}} : $::cts_head_cells}]
+  set middles [expr {[llength [lindex $group 1]] ? $::cts_balance_middle_cells : [lrange $::cts_balance_middle_cells 0 0]}]
   set steps {}
   foreach head $heads {
     foreach buffer $::cts_balance_buffer_cells {
-      foreach middle $::cts_balance_middle_cells {
+      foreach middle $middles {
         lappend steps [list $buffer $middle $::cts_balance_leaf_start $head]
       }
     }
@@ -323,25 +505,118 @@ proc clock_tree::sample_pins {group} {
   return $pins
 }
 
-# Mean arrival at the pins, or none where the slew at one of them is over
-# the limit
-proc clock_tree::arrival {clock corner pins} {
+# Mean arrival at the pins at each corner, or none where the slew at one of
+# them is over the limit
+proc clock_tree::arrival {clock corners pins} {
   foreach pin $pins {
     if {[get_property $pin slew_max] > $::cts_max_slew} {
-      return 1e9
+      return [lrepeat [llength $corners] 1e9]
     }
   }
-  lindex [arrival_summary [clock_arrivals [get_clocks $clock] $corner $pins]] 5
+  lmap corner $corners {lindex [arrival_summary [clock_arrivals [get_clocks $clock] $corner $pins]] 5}
 }
 
-proc clock_tree::closest {row aim} {
+# Distance from the aims: the largest over the corners
+proc clock_tree::off {values aims} {
+  set distance 0.0
+  foreach value $values aim $aims {
+    set distance [expr {max($distance, abs($value - $aim))}]
+  }
+  return $distance
+}
+
+proc clock_tree::closest {row aims} {
   set best 0
   for {set index 1} {$index < [llength $row]} {incr index} {
-    if {abs([lindex $row $index] - $aim) < abs([lindex $row $best] - $aim)} {
+    if {[off [lindex $row $index] $aims] < [off [lindex $row $best] $aims]} {
       set best $index
     }
   }
   return $best
+}
+
+proc clock_tree::width {master_name} {
+  variable db
+  [$db findMaster $master_name] getWidth
+}
+
+# Among the entries whose distance from the aims is within the tolerance of
+# the least, the one of the narrowest cells, which draws the least power
+proc clock_tree::lightest {distances widths} {
+  set least [tcl::mathfunc::min {*}$distances]
+  set best ""
+  foreach distance $distances width $widths index [lsearch -all $distances *] {
+    if {$distance > $least + $::cts_balance_tolerance} continue
+    if {$best eq "" || $width < [lindex $widths $best]} {
+      set best $index
+    }
+  }
+  return $best
+}
+
+# ---------------------------------------------------------------------------
+# Sizes by load
+# ---------------------------------------------------------------------------
+
+# Each leaf gets the weakest cell that keeps the slew at its registers
+# within cts_load_slew at every corner, fill included. It starts from that
+# cell, and balancing never takes it weaker. Gate buffers and middles stay
+# free, because they pad the small groups.
+proc clock_tree::load_pins {inst} {
+  set pins {}
+  foreach iterm [[[pin $inst X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
+
+proc clock_tree::weakest {inst} {
+  set pins [load_pins $inst]
+  foreach master $::cts_load_cells {
+    swap $inst $master
+    set slew 0.0
+    foreach pin $pins {
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    if {$slew <= $::cts_load_slew} {
+      return $master
+    }
+  }
+  return $master
+}
+
+proc clock_tree::size_by_load {clock_groups} {
+  variable floors
+  foreach group $clock_groups {
+    foreach leaf [lindex $group 2] {
+      dict set floors $leaf [weakest $leaf]
+    }
+  }
+  set counts [dict create]
+  dict for {inst master} $floors {
+    dict incr counts $master
+  }
+  puts "clock tree: sizes by load [lsort -stride 2 $counts]"
+}
+
+# The stronger of a cell and the one its load needs; a leaf takes its own
+# by load as start, where there is one
+proc clock_tree::stronger {master inst {start 0}} {
+  variable floors
+  if {![info exists floors] || ![dict exists $floors $inst]} {
+    return $master
+  }
+  set floor [dict get $floors $inst]
+  if {$start} {
+    return $floor
+  }
+  expr {[lsearch $::cts_load_cells $master] >= [lsearch $::cts_load_cells $floor] ? $master : $floor}
+}
+
+proc clock_tree::leaf_cells {leaf} {
+  lmap master $::cts_balance_leaf_cells {expr {[stronger $master $leaf] eq $master ? $master : [continue]}}
 }
 
 proc clock_tree::swap {inst master_name} {
@@ -369,11 +644,37 @@ proc clock_tree::fix {} {
   foreach inst [concat $cells $gates] {
     $inst setPlacementStatus FIRM
   }
+  if {[info exists ::cts_free_margin]} {
+    variable placed
+    variable dbu
+    set moved {}
+    dict for {name place} $placed {
+      set box [[[ord::get_db_block] findInst $name] getBBox]
+      lappend moved [list $name [expr {(abs([$box xCenter] - [lindex $place 0]) + abs([$box yCenter] - [lindex $place 1])) / double($dbu)}]]
+    }
+    set moved [lsort -real -decreasing -index 1 $moved]
+    set far [llength [lmap item $moved {expr {[lindex $item 1] > $::cts_free_margin ? 1 : [continue]}}]]
+    puts [format "clock tree: %d cells moved over %.0f um by legalization, most %.1f um (%s)" $far $::cts_free_margin \
+      [lindex $moved 0 1] [lindex $moved 0 0]]
+  }
 }
 
-proc clock_tree::balance {clock corner} {
+proc clock_tree::step_width {group step} {
+  lassign $group buffer middles leaves sinks clock head
+  lassign $step buffer_master middle_master leaf_master head_master
+  set total [expr {[width $buffer_master] + [llength $middles] * [width $middle_master]}]
+  if {$head ne ""} {
+    incr total [width $head_master]
+  }
+  return $total
+}
+
+proc clock_tree::balance {clock corners} {
   variable groups
   set clock_groups [lsearch -all -inline -index 4 -exact $groups $clock]
+  if {[info exists ::cts_load_slew]} {
+    size_by_load $clock_groups
+  }
 
   # Mean arrival of each group at each step
   set table {}
@@ -382,20 +683,49 @@ proc clock_tree::balance {clock corner} {
     set row {}
     foreach step [group_steps $group] {
       set_step $group $step
-      lappend row [arrival $clock $corner $pins]
+      lappend row [arrival $clock $corners $pins]
     }
     lappend table $row
   }
   # Groups with no step inside the slew limit keep their strongest cells
-  # and are left out of the aim.
-  set earliest [lmap row $table {tcl::mathfunc::min {*}$row}]
-  set aim [tcl::mathfunc::max {*}[lmap value $earliest {expr {$value < 1e9 ? $value : [continue]}}]]
+  # and are left out of the aim, which is taken at each corner.
+  # A group whose earliest lies more than cts_aim_reach after the median
+  # group's keeps its fastest step and is left out of the aim too, so that
+  # one far group does not pad all others.
+  set aims {}
+  set late {}
+  if {[info exists ::cts_aim_reach]} {
+    set earliest [lmap row $table {tcl::mathfunc::min {*}[lmap values $row {lindex $values 0}]}]
+    set reached [lsort -real [lmap value $earliest {expr {$value < 1e9 ? $value : [continue]}}]]
+    set limit [expr {[lindex $reached [expr {[llength $reached] / 2}]] + $::cts_aim_reach}]
+    foreach value $earliest group $clock_groups {
+      if {$value < 1e9 && $value > $limit} {
+        lappend late [[lindex $group 0] getName]
+        puts [format "clock tree: %s left late, earliest %.3f ns against %.3f ns" [[lindex $group 0] getName] $value $limit]
+      }
+    }
+  }
+  foreach corner $corners {
+    set index [lsearch $corners $corner]
+    set earliest [lmap row $table {tcl::mathfunc::min {*}[lmap values $row {lindex $values $index}]}]
+    set earliest [lmap value $earliest group $clock_groups {expr {[[lindex $group 0] getName] in $late ? 1e9 : $value}}]
+    lappend aims [tcl::mathfunc::max {*}[lmap value $earliest {expr {$value < 1e9 ? $value : [continue]}}]]
+  }
 
-  # The steps closest to the aim, each with the leaf cells closest to it;
-  # the one whose worst leaf lies nearest the aim is kept
+  # The steps closest to the aims, each with the leaf cells closest to
+  # them; the one whose worst leaf lies nearest is kept
   set counts [dict create]
   foreach group $clock_groups row $table {
-    set order [lsort -real -index 1 [lmap value $row index [lsearch -all $row *] {list $index [expr {abs($value - $aim)}]}]]
+    set order [lsort -real -index 1 [lmap values $row index [lsearch -all $row *] {list $index [off $values $aims]}]]
+    set tolerance 0.0
+    if {[info exists ::cts_balance_tolerance]} {
+      set tolerance $::cts_balance_tolerance
+      set steps [group_steps $group]
+      set least [lindex $order 0 1]
+      set near [lmap candidate $order {expr {[lindex $candidate 1] <= $least + $tolerance ? $candidate : [continue]}}]
+      set near [lsort -integer -index 2 [lmap candidate $near {list {*}$candidate [step_width $group [lindex $steps [lindex $candidate 0]]]}]]
+      set order [concat $near [lrange $order [llength $near] end]]
+    }
     set kept {}
     foreach candidate [lrange $order 0 [expr {$::cts_balance_tries - 1}]] {
       set index [lindex $candidate 0]
@@ -404,17 +734,22 @@ proc clock_tree::balance {clock corner} {
       set worst 0.0
       foreach leaf [lindex $group 2] {
         set pins [leaf_pins $leaf]
+        set masters [leaf_cells $leaf]
         set leaf_row {}
-        foreach master $::cts_balance_leaf_cells {
+        foreach master $masters {
           swap $leaf $master
-          lappend leaf_row [arrival $clock $corner $pins]
+          lappend leaf_row [arrival $clock $corners $pins]
         }
-        set best [closest $leaf_row $aim]
-        swap $leaf [lindex $::cts_balance_leaf_cells $best]
-        lappend choice [lindex $::cts_balance_leaf_cells $best]
-        set worst [expr {max($worst, abs([lindex $leaf_row $best] - $aim))}]
+        if {[info exists ::cts_balance_tolerance]} {
+          set best [lightest [lmap values $leaf_row {off $values $aims}] [lmap master $masters {width $master}]]
+        } else {
+          set best [closest $leaf_row $aims]
+        }
+        swap $leaf [lindex $masters $best]
+        lappend choice [lindex $masters $best]
+        set worst [expr {max($worst, [off [lindex $leaf_row $best] $aims])}]
       }
-      if {$kept eq "" || $worst < [lindex $kept 1]} {
+      if {$kept eq "" || $worst < [lindex $kept 1] - $tolerance} {
         set kept [list $index $worst $choice]
       }
     }
@@ -424,11 +759,13 @@ proc clock_tree::balance {clock corner} {
       swap $leaf $master
     }
     dict incr counts $best
+    set first [lmap values $row {lindex $values 0}]
     lappend ::clock_tree::balance_rows [format "%-44s %4d %3d %7.3f %7.3f %7.3f %7.3f %7.3f" [[lindex $group 0] getName] \
-      [llength [lindex $group 3]] $best [lindex $row $best] [tcl::mathfunc::min {*}$row] [tcl::mathfunc::max {*}$row] \
-      [arrival $clock $corner [sample_pins $group]] $worst]
+      [llength [lindex $group 3]] $best [lindex $first $best] [tcl::mathfunc::min {*}$first] [tcl::mathfunc::max {*}$first] \
+      [lindex [arrival $clock $corners [sample_pins $group]] 0] $worst]
   }
-  puts [format "clock tree: %s balanced to %.3f ns at %s, groups by step %s" $clock $aim $corner \
+  puts [format "clock tree: %s balanced to %s ns at %s, groups by step %s" $clock \
+    [join [lmap aim $aims {format %.3f $aim}] /] [join $corners /] \
     [lmap index [lsort -integer [dict keys $counts]] {list $index [dict get $counts $index]}]]
 }
 

@@ -5,16 +5,38 @@
 source flow/settings.tcl
 set_thread_count $threads
 
-define_corners slow fast
+# A variant that balances the tree with the chip's fill as well times a
+# third corner, slow_fill: the slow cells on wires of that much more
+# capacitance. Repairs then see it too.
+set corners {slow fast}
+if {[info exists cts_fill_fraction]} {
+  lappend corners slow_fill
+}
+define_corners {*}$corners
 foreach lib $slow_libs {
   read_liberty -corner slow $lib
 }
 foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
+if {[info exists cts_fill_fraction]} {
+  foreach lib $slow_libs {
+    read_liberty -corner slow_fill $lib
+  }
+}
 read_db $build_dir/4_place.odb
 read_sdc $sdc_func
 source $platform/setRC.tcl
+
+if {[info exists cts_fill_fraction]} {
+  set channel [open $platform/setRC.tcl]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^(set_layer_rc|set_wire_rc) (.*) -capacitance (\S+)(.*)$} $line -> command before capacitance after]} {
+      $command -corner slow_fill {*}$before -capacitance [expr {$capacitance * (1.0 + $cts_fill_fraction)}] {*}$after
+    }
+  }
+  close $channel
+}
 
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -30,7 +52,7 @@ detailed_placement -max_displacement $max_displacement
 clock_tree::fix
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-clock_tree::balance clk slow
+clock_tree::balance clk [expr {[info exists cts_fill_fraction] ? {slow slow_fill} : {slow}}]
 file mkdir $build_dir/reports
 set balance_file [open $build_dir/reports/5_cts.balance.rpt w]
 puts $balance_file [format "%-44s %4s %3s %7s %7s %7s %7s" "gate buffer" pins step arrival fastest slowest leaves]

@@ -59,11 +59,48 @@ set spare_ties {
 }
 
 # ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# The tree is balanced and sized at the slow corner on the flow's estimates
+# and on a copy with the chip's fill, 10% more wire capacitance. The slew
+# limit at the registers is taken with the fill.
+set cts_fill_fraction     0.10
+set cts_max_slew          0.20
+
+# Each leaf starts from the weakest cell that keeps the slew at its
+# registers within the limit below, and balancing never takes it weaker.
+# Among choices within the tolerance of the closest to the aim, the
+# narrowest cells are kept.
+set cts_load_cells        {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_load_slew         0.18
+set cts_balance_tolerance 0.015
+set cts_aim_reach         0.15
+
+# Gates are copied by region down to 96 registers a copy, so that the
+# widest groups no longer set the common aim.
+set cts_region_capacity   96
+
+# Tree cells go to free row room near their loads, not into an SRAM or its
+# halo, from where legalization carried a gate 140 um off.
+set cts_free_margin       8.0
+
+# The output FIFO's gates take m_axis_tready at 3.1 ns into the cycle, so
+# their copies sit at the middles' level, one for each leaf's registers.
+set cts_low_gates         {u_pixel_output/fifo_entry*.u_gate.u_cell u_pixel_output/u_output_gate.u_cell}
+
+# The class-noise loop launches and captures under one branch.
+set cts_branch_heads      {u_noise_tracker/u_loop_gate.u_cell* u_noise_tracker/u_pre_gate.u_cell*
+                           u_noise_tracker/variance_entry*.u_gate.u_cell*}
+
+# ---------------------------------------------------------------------------
 # Finishing
 # ---------------------------------------------------------------------------
 
 # The routed database's repair reads sign-off's extraction of the detailed
-# route, which reads long nets slower than the router's own, and keeps
-# 30 ps in hand for the wires that it routes again.
-set signoff_parasitics  build/signoff/g175_route/parasitics
+# route, which reads long nets slower than the router's own, with the
+# chip's fill added at the slow corner, and keeps 30 ps in hand for the
+# wires that it routes again.
+set signoff_parasitics  build/g175/eco_parasitics
 set eco_setup_margin    0.03
+
