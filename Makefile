@@ -32,6 +32,9 @@ all: place
 # Release 2.0: the 175 MHz grade of revision 2
 -include flow/grade175.mk
 
+# Continuous integration, in streams side by side
+-include tests/ci.mk
+
 $(BUILD):
 	mkdir -p $(BUILD)
 
@@ -142,14 +145,6 @@ table-rev2:
 	  --after $(BUILD)/signoff/$(REV2_CONFIG_NAME)/report.json \
 	  --loop-before $(HANDOFF_DIR)/loop_check.rpt --loop-after $(REV2_HANDOFF_DIR)/loop_check.rpt \
 	  --chains $(REV2_PNR_DIR)/reports/4_scan.chains.rpt --out $(REV2_TABLE)
-
-# Continuous integration. The loop check reads the views' own extraction,
-# since CI runs no sign-off extraction.
-ci: model-test bench-signoff unit-benches xcheck xcheck-fault check-floorplan-cases place check-floorplan early scan-sim \
-    scan-sim-fault eco check-route equivalence equivalence-copy-fault views views-check views-check-fault \
-    rev2-synth rev2-bench-signoff rev2-unit-benches rev2-xcheck rev2-layout rev2-route-check rev2-route-check-fault \
-    rev2-scan-sim rev2-equivalence lp-layout lp-route-check lp-route-check-fault lp-equivalence
-	$(MAKE) loop-check loop-check-fault LOOP_SPEF=$(VIEW_DIR)/$(DESIGN)_slow.spef
 
 clean:
 	rm -rf $(BUILD)/*
