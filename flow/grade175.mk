@@ -17,14 +17,15 @@ G175_SPEF_DIR  = $(BUILD)/signoff/$(G175_NAME)/parasitics
 G175_HANDOFF   = $(G175_DIR)/handoff
 
 # Sign-off's extraction of the detailed route, which the routed database's
-# repair reads
+# repair reads with the fill's capacitance added at the slow corner
 G175_ROUTE_SPEF_RUN = $(BUILD)/signoff/g175_route
 G175_ROUTE_SPEF_DIR = $(G175_ROUTE_SPEF_RUN)/parasitics
+G175_ECO_SPEF_DIR   = $(G175_DIR)/eco_parasitics
 
 G175_MAKE = $(MAKE) BUILD=$(G175_DIR) SDC_FUNC=$(G175_SDC_FUNC) SETTINGS="$(SETTINGS) $(G175_SETTINGS)" \
             FLOW_SETTINGS=$(G175_SETTINGS) RTL_FILES="$(REV2_RTL_FILES)" UNITS="$(REV2_UNITS)" \
             SIGNOFF_CONFIG=$(G175_CONFIG) LOOP_FUNC_SDC=$(G175_SDC_FUNC) HANDOFF_DIR=$(G175_HANDOFF) \
-            ECO_PARASITICS="$(G175_ROUTE_SPEF_DIR)/*.spef"
+            ECO_PARASITICS="$(G175_ECO_SPEF_DIR)/*.spef"
 
 .PHONY: g175-synth g175-place g175-cts g175-route g175-eco g175-gds g175-check-floorplan g175-early \
         g175-check-route g175-equivalence g175-views g175-scan-sim g175-xcheck g175-loop-check g175-fill-timing
@@ -59,6 +60,11 @@ $(G175_ROUTE_SPEF_DIR)/slow_1p08V_125C.spef: $(G175_ROUTE_SPEF_RUN).sha
 	@for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
 	  test -s $(G175_ROUTE_SPEF_DIR)/$$corner.spef || { echo "no parasitics for $$corner in $(G175_ROUTE_SPEF_DIR)"; exit 1; }; \
 	done
+	@mkdir -p $(G175_ECO_SPEF_DIR)
+	$(PYTHON) scripts/fill_spef.py --fraction $(FILL_FRACTION) $(G175_ROUTE_SPEF_DIR)/slow_1p08V_125C.spef \
+	  $(G175_ECO_SPEF_DIR)/slow_1p08V_125C.spef > $(G175_ECO_SPEF_DIR)/fill_spef.log 2>&1 \
+	  || { cat $(G175_ECO_SPEF_DIR)/fill_spef.log; exit 1; }
+	cp $(G175_ROUTE_SPEF_DIR)/fast_1p32V_m40C.spef $(G175_ECO_SPEF_DIR)/
 	@touch $@
 
 g175-early: g175-synth $(G175_FOOTPRINT) $(LP_PNR_DIR)/final.odb

@@ -104,3 +104,8 @@ set cts_branch_heads      {u_noise_tracker/u_loop_gate.u_cell* u_noise_tracker/u
 set signoff_parasitics  build/g175/eco_parasitics
 set eco_setup_margin    0.03
 
+# The routed clk leaves whose registers' mean arrival at slow, with the
+# fill, lies more than the band from the median are resized toward it.
+set eco_skew_band       0.060
+set eco_skew_rounds     2
+set eco_skew_cells      {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
