@@ -1011,3 +1011,159 @@ routed database. Its targets are listed below.
    Nets rerouted                                  the listed nets only
    Timing with fill                               no negative slack, skew and slew within the bounds above
    =============================================  ==============================================
+
+10 Release 2.0: 175 MHz grade
+=============================
+
+Release 2.0 is revision 2 implemented again from synthesis at 175 MHz, in
+release 1.2's footprint: the same outline, ports, pins and pin order,
+keep-out square and TopMetal1 straps, so that the chip can place either
+macro in the same slot. The RTL is revision 2's patched copy (ID
+0x504E5302) and the testbench is revision 2's. Clock latency, scan chain
+lengths and timing views are the grade's own. The grade is built by the
+release's stages with the settings of ``flow/settings_175.tcl`` read after
+the release's, in ``build/g175``, and signed off by its own configuration
+(``pns_segmenter-175``) against its own locked limits.
+
+10.1 Clocks and budgets
+-----------------------
+
+The grade's clocks and port budgets are given in the table below. Port
+delays stay as in release 1.0 in nanoseconds, because the neighbours'
+clock-to-output and wire delays do not scale with this block's clock. The
+resets and test pins keep a quarter of their clock's period.
+
+.. table:: Clocks and budgets of the grade
+
+   =============================  ==========================================
+   Item                           Value
+   =============================  ==========================================
+   ``clk``, function              5.714 ns, setup uncertainty 0.1715 ns
+   ``axil_clk``, function         11.428 ns, ``clk`` divided by two, 0.3429 ns
+   Hold uncertainty               0.05 ns
+   Both clocks, shift             40 ns, 1.2 ns
+   Pixel input, pixel output      2.5 ns and 3.1 ns of the ``clk`` period
+   AXI4-Lite                      6.8 ns of the ``axil_clk`` period
+   Resets, test and scan pins     1.4285 ns (``clk``), 2.857 ns (``axil_clk``)
+   On-chip variation              5% on cell and net delays
+   =============================  ==========================================
+
+Every path of releases 1.0.1 to 1.2 loses 0.52 ns to the shorter period.
+Release 1.2's routed layout, timed against these constraints on its
+sign-off parasitics (``make grade-analysis``, run 12), fails setup at slow
+by 0.180 ns plain and 0.463 ns with the fill of section 9.2, on 55 and 197
+endpoints. The defect count increment misses by 0.180 and 0.463 ns,
+``m_axis_tready`` to the output FIFO's clock-gate enables by 0.097 and
+0.158 ns, and the configuration read into ``cfg_rdata`` by 0.125 and
+0.390 ns. The class-noise loop holds +0.251 ns from any start and +0.156 ns
+with fill, and hold passes at the fast corner in both modes. The grade
+therefore needs a fresh synthesis at the new period, the FIFO gates
+lower in the tree and repair on sign-off's extraction with fill, but no
+change to the loop's logic.
+
+The grade times with the platform's copy of the cell Liberty, which
+sign-off reads. The kit's copy is a later revision with other tables, and
+the loop check of releases 1.0.1 to 1.2, which reads it, puts the loop
+about 0.2 ns lower than sign-off does.
+
+10.2 Floorplan and spare cells
+------------------------------
+
+The floorplan reads the pins, the SRAM places and the units' bands from
+release 1.0's floorplan, which releases 1.1 and 1.2 keep. The grade's
+netlist is 1.3% larger than revision 2's (69,893 cells), so the core starts
+at 63.1% and the transform and classifier bands at up to 72.5%. Holding
+the loop, its pre-read stage and the variance file in one square (758
+registers and 4,249 cells at 65%) cost the loop 0.21 ns at detailed
+routing, so the placer keeps them together unaided (run 13).
+
+Spare cells for metal-only ECOs are placed after global placement, one
+group near the centre of each cell of a 10 by 6 grid over the core, where
+the group finds free row room. The grid point in the keep-out square has
+no group, which leaves 59 groups of nine cells, listed in
+``doc/spares_175.rst``:
+
+.. table:: Cells of a spare group
+
+   ============  ======================  ====================================
+   Kind          Cell                    Connection
+   ============  ======================  ====================================
+   NAND2, NOR2   ``sg13g2_nand2_1``,     inputs on the group's tie cells,
+                 ``sg13g2_nor2_1``       output open
+   Inverter      ``sg13g2_inv_1``        as above
+   MUX2, XOR2    ``sg13g2_mux2_1``,      as above
+                 ``sg13g2_xor2_1``
+   Buffer        ``sg13g2_buf_1``        as above
+   Scan flop     ``sg13g2_sdfrbpq_1``    clocked by ``clk``, D low, reset
+                                         high, on a ``clk`` chain
+   Tie cells     ``sg13g2_tielo``,       at most seven loads each
+                 ``sg13g2_tiehi``
+   ============  ======================  ====================================
+
+Logic spares and tie cells are kept from repair. The spare flops are left
+to the tree like any ungated register and are stitched into the ``clk``
+chains by location, so the 15 ``clk`` chains hold 714 or 715 flops.
+
+10.3 Clock tree
+---------------
+
+The tree keeps release 1.0's design (section 6.4) with these changes,
+each set only by the grade's settings:
+
+- Groups are balanced at slow on the placement estimates and on a copy
+  with 10% more wire capacitance, the distance to the aim being the larger
+  of the two.
+- Each leaf starts from the weakest buffer that keeps 0.18 ns of slew at
+  its registers with fill, and balancing never takes it weaker. Among
+  sizes within 15 ps of the best, the narrowest is kept.
+- Tree cells go to free row room beside their loads, so that legalization
+  never carries a gate across an SRAM column, and a gate sits at its gate
+  buffer.
+- Gates are copied down to 96 registers a copy.
+- Each output FIFO gate (``fifo_entry[*]`` and ``u_output_gate``) is
+  copied for every eight registers, and the copies hang at the middles'
+  level below a stand-in head and its gate buffer, each driving its
+  registers through one gate buffer. A copy's clock pin then sees the
+  clock two cells later, which the enable from ``m_axis_tready`` needs.
+- The loop's gates hang under one branch.
+
+The routed database's repair (``flow/eco.tcl``) reads sign-off's extraction
+of the detailed route with the fill's 10% added at the slow corner. It
+first resizes the middles, then the leaves, whose registers' mean arrival
+lies more than 60 ps from the median, keeping the smallest cell that comes
+within 30 ps and none that takes a register's clock slew over 0.2 ns, and
+then repairs timing with 30 ps in hand.
+
+10.4 Fill and power
+-------------------
+
+The chip's fill is modelled as in section 9.2, 10% on every extracted
+capacitance, and the grade's fill-aware timing (``make g175-fill-timing``)
+must show no negative slack in either mode, ``clk`` skew at most 0.158 ns
+and clock slew at most 0.2 ns at slow. Release 1.2's 71.27 mW scales to
+77.95 mW at 175 MHz, and its tree cells and clock gates to 18.28 mW.
+
+10.5 Targets
+------------
+
+The grade's targets are listed below. The first group is judged by the
+sign-off command, the second by the project's own checks.
+
+.. table:: Targets of the 175 MHz grade
+
+   =============================================  ==============================================
+   Target                                         Value
+   =============================================  ==============================================
+   Sign-off, both modes, slow and fast corners    SIGNOFF PASS for ``pns_segmenter-175``
+   Power, sustained workload                      at most 80.0 mW
+   Tree cells and clock gates                     at most 18.5 mW
+   Throughput                                     1000 pixels per kcycle
+   Footprint                                      release 1.2's ports, pins, pin order, outline and TopMetal1
+   Timing with fill                               no negative slack, ``clk`` skew at most 0.158 ns, slew at most 0.2 ns
+   Class-noise loop, slow, 5% OCV                 positive plain and with fill, no exception
+   Scan                                           16 chains shift, spares on the ``clk`` chains
+   Abstract                                       pins, outline and keep-out opening equal to release 1.2's
+   =============================================  ==============================================
+
+The tree's aims are about ten levels, at most 1.5 ns of insertion at slow
+and ``clk`` skew at most 0.145 ns without fill.
