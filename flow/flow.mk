@@ -191,8 +191,12 @@ $(VIEW_BASE)_%.lib: $(VIEW_STAMP) $(VIEW_BASE)_%.spef $(VIEW_WORK)/model.sdc
 	VIEW_STEP=liberty VIEW_CORNER=$* VIEW_SDC=$(VIEW_WORK)/model.sdc $(VIEW_RUN) > $(VIEW_WORK)/liberty_$*.log 2>&1 \
 	  || { tail -20 $(VIEW_WORK)/liberty_$*.log; exit 1; }
 
+# Constraints by mode, from the build's own files
+VIEW_SDC_func  = $(SDC_FUNC)
+VIEW_SDC_shift = $(SDC_SHIFT)
+
 $(VIEW_BASE)_%.sdc: $(VIEW_STAMP) $(addprefix $(VIEW_BASE),_slow.spef _typ.spef _fast.spef)
-	VIEW_STEP=constraints VIEW_MODE=$* VIEW_SDC=constraints/$(DESIGN).$*.sdc $(VIEW_RUN) > $(VIEW_WORK)/constraints_$*.log 2>&1 \
+	VIEW_STEP=constraints VIEW_MODE=$* VIEW_SDC=$(VIEW_SDC_$*) $(VIEW_RUN) > $(VIEW_WORK)/constraints_$*.log 2>&1 \
 	  || { tail -20 $(VIEW_WORK)/constraints_$*.log; exit 1; }
 
 # ---------------------------------------------------------------------------

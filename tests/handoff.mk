@@ -68,7 +68,9 @@ loop-check-fault: $(LOOP_LAYOUT)/final.odb $(LOOP_SPEF)
 VIEW_DIR        ?= $(BUILD)/pnr/views
 SIGNOFF_CONFIG  ?= signoff/$(DESIGN).toml
 VIEWS_BASE       = $(VIEW_DIR)/$(DESIGN)
-VIEWS_FILES      = $(addprefix $(VIEWS_BASE),.lef .v _slow.lib _fast.lib _func.sdc)
+VIEWS_FILES      = $(addprefix $(VIEWS_BASE),.lef .v _slow.lib _fast.lib _func.sdc _shift.sdc)
+SDC_FUNC        ?= constraints/$(DESIGN).func.sdc
+SDC_SHIFT       ?= constraints/$(DESIGN).shift.sdc
 VIEWS_FAULT_DIR  = $(HANDOFF_DIR)/views_fault
 VIEWS_FAULT_PIN  = s_axis_tvalid
 
@@ -97,6 +99,8 @@ views_passed = [ "$$(cat $(1)/views_check_slow.status)" = 0 ] && [ "$$(cat $(1)/
   && grep -q "^VIEWS PASS slow" $(1)/views_check_slow.rpt && grep -q "^VIEWS PASS fast" $(1)/views_check_fast.rpt
 
 views-check: $(VIEWS_FILES) views-trial
+	$(PYTHON) scripts/sdc_clocks.py --source $(SDC_FUNC) --written $(VIEWS_BASE)_func.sdc
+	$(PYTHON) scripts/sdc_clocks.py --source $(SDC_SHIFT) --written $(VIEWS_BASE)_shift.sdc
 	$(call views_run,$(VIEWS_BASE)_slow.lib,$(HANDOFF_DIR))
 	@for corner in slow fast; do \
 	  cat $(HANDOFF_DIR)/views_check_$$corner.rpt 2>/dev/null || tail -20 $(HANDOFF_DIR)/views_check_$$corner.log; \
@@ -104,9 +108,22 @@ views-check: $(VIEWS_FILES) views-trial
 	@$(call views_passed,$(HANDOFF_DIR)) || { echo "views-check: FAIL (logs in $(HANDOFF_DIR))"; exit 1; }
 
 # The check must fail on a copy of the slow model whose setup arc of one
-# input is removed, and for that reason alone.
+# input is removed, and for that reason alone. The clock comparison must
+# fail on a copy of the function constraints with the clk period 1 ns
+# longer.
 views-check-fault: $(VIEWS_FILES) views-trial-fault
 	@mkdir -p $(VIEWS_FAULT_DIR)
+	awk '/^create_clock -name clk / && !done {for (i = 1; i < NF; i++) if ($$i == "-period") $$(i + 1) += 1.0; done = 1} {print}' \
+	  $(SDC_FUNC) > $(VIEWS_FAULT_DIR)/clock_fault.sdc
+	@! $(PYTHON) scripts/sdc_clocks.py --source $(VIEWS_FAULT_DIR)/clock_fault.sdc --written $(VIEWS_BASE)_func.sdc \
+	  > $(VIEWS_FAULT_DIR)/clock_fault.log || { cat $(VIEWS_FAULT_DIR)/clock_fault.log; \
+	  echo "views-check-fault: FAIL, the clock comparison passed with clk 1 ns longer"; exit 1; }
+	@grep -q "^MISS sdc_clocks: clock clk: period" $(VIEWS_FAULT_DIR)/clock_fault.log \
+	  || { cat $(VIEWS_FAULT_DIR)/clock_fault.log; echo "views-check-fault: FAIL, the clock comparison failed for another reason"; exit 1; }
+	@if grep "^MISS" $(VIEWS_FAULT_DIR)/clock_fault.log | grep -qv "clock clk: period"; then \
+	  echo "views-check-fault: FAIL, the clock comparison failed for another reason"; exit 1; \
+	fi
+	@echo "views-check-fault: the clock comparison fails with clk 1 ns longer, as it must"
 	awk -v pin=$(VIEWS_FAULT_PIN) -v type=setup_rising -f tests/views/drop_arc.awk $(VIEWS_BASE)_slow.lib \
 	  > $(VIEWS_FAULT_DIR)/$(DESIGN)_slow.lib
 	@! cmp -s $(VIEWS_BASE)_slow.lib $(VIEWS_FAULT_DIR)/$(DESIGN)_slow.lib \
