@@ -279,3 +279,14 @@ signoff-175-run:
 
 signoff-175: signoff-175-checks
 	$(MAKE) signoff-175-run
+
+# ---------------------------------------------------------------------------
+# Layout picture of the grade, spares and loop registers marked
+# ---------------------------------------------------------------------------
+
+.PHONY: picture-175
+
+picture-175: $(G175_PNR_DIR)/final.def
+	QT_QPA_PLATFORM=offscreen DEF=$(G175_PNR_DIR)/final.def FLOW_SETTINGS=$(G175_SETTINGS) \
+	  PICTURE=runs/layout_175.png openroad -exit scripts/grade_picture.tcl > $(G175_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(G175_DIR)/picture.log; exit 1; }
