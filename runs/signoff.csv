@@ -14,6 +14,21 @@ pns_segmenter,setup_slack_ns,0.427983
 pns_segmenter,synth_cells,67677
 pns_segmenter,timed_endpoints,51338
 pns_segmenter,wire_length_um,3.92359e+06
+pns_segmenter-175,bench_latency_cycles,21
+pns_segmenter-175,bench_pixels_per_kcycle,1000
+pns_segmenter-175,cell_area_um2,1.38642e+06
+pns_segmenter-175,core_area_um2,2.80772e+06
+pns_segmenter-175,die_area_um2,2.88305e+06
+pns_segmenter-175,excepted_endpoints,412
+pns_segmenter-175,exceptions,6
+pns_segmenter-175,hold_slack_ns,0.115431
+pns_segmenter-175,multicycles,3
+pns_segmenter-175,period_ns,5.714
+pns_segmenter-175,power_mw,78.7855
+pns_segmenter-175,setup_slack_ns,0.144527
+pns_segmenter-175,synth_cells,69883
+pns_segmenter-175,timed_endpoints,52304
+pns_segmenter-175,wire_length_um,4.08671e+06
 pns_segmenter-rev2,bench_latency_cycles,21
 pns_segmenter-rev2,bench_pixels_per_kcycle,1000
 pns_segmenter-rev2,cell_area_um2,1.37717e+06
