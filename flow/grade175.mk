@@ -137,6 +137,8 @@ G175_SDC_SHIFT       = $(SDC_SHIFT)
 G175_LAYOUT         ?= $(LP_PNR_DIR)
 G175_PARASITICS     ?= $(BUILD)/signoff/$(LP_CONFIG_NAME)/parasitics
 G175_ANALYSIS_DIR   ?= $(BUILD)/grade_175/analysis
+G175_ANALYSIS_SUBJECT ?= release 1.2's
+G175_ANALYSIS_TARGET  ?= grade-analysis
 G175_ANALYSIS_TABLE ?= runs/12_grade_175_analysis.rst
 
 # Class sessions and fill-aware timing of layout $(1), parasitics $(2) and
@@ -184,12 +186,20 @@ define grade_analysis
 	$(PYTHON) scripts/grade_table.py --plain $(3)/plain --filled $(3)/filled \
 	  --loop-plain $(3)/loop/plain/loop_check.rpt --loop-filled $(3)/loop/filled/loop_check.rpt \
 	  --fill-plain $(3)/fill/plain --fill-filled $(3)/fill/filled --fill-report $(3)/fill/fill_timing.rpt \
-	  --func-sdc $(G175_SDC_FUNC) --shift-sdc $(G175_SDC_SHIFT) --out $(G175_ANALYSIS_TABLE)
+	  --func-sdc $(G175_SDC_FUNC) --shift-sdc $(G175_SDC_SHIFT) --out $(G175_ANALYSIS_TABLE) \
+	  --subject "$(G175_ANALYSIS_SUBJECT)" --target $(G175_ANALYSIS_TARGET)
 	@grep -h "^CLASSES" $(3)/plain/*.rpt $(3)/filled/*.rpt | sort | uniq -c
 	@grep -h "^FILL TIMING" $(3)/fill/fill_timing.rpt
 endef
 
-.PHONY: grade-analysis grade-analysis-fault
+.PHONY: grade-analysis grade-analysis-fault g175-classes
+
+# The same tables for the grade's own routed layout, on its sign-off
+# parasitics, after the sign-off run
+g175-classes:
+	$(MAKE) grade-analysis G175_LAYOUT=$(G175_PNR_DIR) G175_PARASITICS=$(BUILD)/signoff/pns_segmenter-175/parasitics \
+	  G175_ANALYSIS_DIR=$(G175_DIR)/classes G175_ANALYSIS_TABLE=runs/13_grade_175_classes.rst \
+	  G175_ANALYSIS_SUBJECT="release 2.0's" G175_ANALYSIS_TARGET=g175-classes
 
 grade-analysis: $(G175_LAYOUT)/final.def
 	$(call grade_analysis,$(G175_LAYOUT),$(G175_PARASITICS),$(G175_ANALYSIS_DIR))
