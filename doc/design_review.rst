@@ -12,8 +12,8 @@ Design Review of the Plan
 The plan was read against the requirements before design work by readers
 who had no part in it, a second reading added cases C1 and C2, and the
 reading of the clock-tree change added K1 to K4, the reading of the
-revision 2 change added E1 to E5, and the reading of the power recovery
-added P1 to P5. Each row
+revision 2 change added E1 to E5, the reading of the power recovery
+added P1 to P5, and the reading of the 175 MHz grade added S1 to S5. Each row
 gives the failing case, its severity, the fix taken into the specification,
 the testbench run or flow run that covers it, and the result on the frozen
 RTL. Bench results are from the sign-off command's bench check, whose runs
@@ -175,6 +175,36 @@ all pass.
      - Mean register arrival within 50 ps of release 1.1's at slow and 25 ps at fast, as sign-off goals, with the new figures in the integration notes.
      - sign-off clock figures and goals; the views' latencies
      - mean arrival 1.663 ns at slow and 0.742 ns at fast (run 11)
+   * - S1
+     - Spare scan flops with a tied clock are unclocked registers for sign-off's timing and unchained flops for the floorplan check.
+     - high
+     - Each spare flop takes ``clk`` from the tree like any register, with only its data input tied, and is stitched into a ``clk`` chain by location; equivalence and the scan shift simulation run on the netlist with the spares.
+     - floorplan check (chains and spares), sign-off timing and constraint checks, equivalence of the grade's routed netlist, scan shift simulation
+     - pass: 59 spare flops on 9 of the 15 ``clk`` chains (5 to 12 a chain, not about four on each), chains of 714 or 715 flops; sign-off PASS, equivalence exit 0, all 16 chains shift (run 13)
+   * - S2
+     - The class-noise loop misses the grade's fill-aware target on the scaled figures (any start +0.016 ns plain, -0.079 ns with fill).
+     - high
+     - Three attempts in order, each recorded: synthesis at the new period with the loop, its pre-read stage and the variance file as one region; cloned pre-read registers and the loop in one branch; the delayed register-file write as a patch.
+     - loop check plain and with fill on sign-off's parasitics; the locked testbench
+     - pass on sign-off's Liberty at attempt (a): synthesis at 5.714 ns closed the loop, and the region cost 0.21 ns and was dropped; loop proper +0.347 / +0.239 ns, any start +0.250 / +0.136 ns plain / with fill; attempts (b) and (c) not run (run 13). On the kit's later cell Liberty, which the loop check of releases 1.0.1 to 1.2 reads, any start reads +0.004 ns plain and -0.105 ns with fill (``runs/13_grade_175_classes.rst``), listed in ``tb/pending``
+   * - S3
+     - A tree sized by load alone leaves the ``clk`` skew and the clock slew with fill over their bounds.
+     - medium
+     - Balance and size the tree at slow on the plain and the fill-raised estimates, with a plain skew aim of 0.145 ns; on the routed database, bring the groups into a 60 ps band on sign-off's extraction with fill before timing repair.
+     - the grade's fill-aware timing, skew and slew plain and with fill
+     - pass: ``clk`` spread 0.142 ns plain and 0.149 ns with fill, clock slew 0.178 and 0.184 ns; the tree alone left 0.169 ns at detailed route in the flow and 0.262 ns with fill at sign-off, before the band (run 13)
+   * - S4
+     - The insertion aim of 1.5 ns and "the same slot" disagree: the chip balances against release 1.2's latency.
+     - medium
+     - The slot is physical only: outline, pins, pin order, keep-out and TopMetal1; latency, chain lengths and timing views are the grade's own and stand in the integration notes.
+     - sign-off frozen check against release 1.2, footprint check of the abstract, views check, integration notes (section 8)
+     - pass for the footprint (frozen 5 of 5, FOOTPRINT PASS); latency 1.605 / 0.728 ns at slow / fast in the notes; the insertion aim of 1.5 ns is missed by 0.105 ns (run 13)
+   * - S5
+     - Moving the output FIFO's gates down one level leaves ``m_axis_tready`` to the gate enables at about +0.04 ns, which fails once its widely loaded net feels the fill.
+     - low
+     - Each FIFO gate copy drives at most eight registers through one gate buffer, hung at the middles' level, with the enable net's fan-out and the fill in its budget.
+     - sign-off setup; the class tables of the grade's layout, plain and with fill (``runs/13_grade_175_classes.rst``)
+     - pass: 231 enable endpoints, worst +0.143 ns plain and +0.057 ns with fill at slow, none failing; the path is the grade's worst setup path at sign-off, +0.145 ns (run 13)
 
 2 Minor findings
 ================

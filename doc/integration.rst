@@ -207,3 +207,107 @@ timing must allow for 3 ps more ``clk`` skew inside it.
 
 The kit's extra DRC rules were run once on release 1.2's GDS, outside CI
 and the release run (run 11).
+
+8 Release 2.0
+=============
+
+Release 2.0 is the 175 MHz grade of revision 2 (ID 0x504E5302, the
+registers of release 1.2), implemented again from synthesis at the new
+clock periods (specification, section 10). ``make g175-views`` writes its
+hand-off views into ``build/g175/pnr/views/`` by the rules of section 1,
+the constraints being the grade's, and checks them, the chip-level trial
+of the abstract included. Release 1.2's views stay in
+``build/rev2_lp/pnr/views/`` beside them.
+
+8.1 Footprint
+-------------
+
+The outline, the ports, the pins with their shapes and layers, the pin
+order, the keep-out square and the TopMetal1 straps are release 1.2's, so
+release 2.0 fits the slot of release 1.2 and the chip's routing to it is
+unchanged. The sign-off command's frozen check confirms ports, pins, pin
+order, outline and TopMetal1 against release 1.2's routed layout, and
+``make g175-footprint`` finds the abstract's 226 pins, its obstructions
+and its keep-out opening equal to release 1.2's. The cells inside are
+placed and routed anew: the timing views, the clock latency and the scan
+chain lengths are the grade's own and replace release 1.2's; none of
+release 1.2's may be used with release 2.0's layout.
+
+8.2 Clocks and latency
+----------------------
+
+``clk`` runs at 5.714 ns and ``axil_clk`` at 11.428 ns, ``clk`` divided by
+two with rising edges aligned at the pins, as in section 4. Scan shift
+stays at 40 ns (25 MHz). The latencies below are the mean arrivals at the
+registers in sign-off's extraction; the chip balances its segmenters to
+these, not to release 1.2's.
+
+.. table:: Clock latency from pin to registers, release 2.0 (run 13, sign-off)
+
+   ==============  ===========  ===========  ================================
+   Clock           Slow (ns)    Fast (ns)    Release 1.2, slow and fast (ns)
+   ==============  ===========  ===========  ================================
+   ``clk``         1.605        0.728        1.663, 0.742
+   ``axil_clk``    1.498        0.641        1.594, 0.682
+   ==============  ===========  ===========  ================================
+
+``clk`` arrives 58 ps earlier at slow and 14 ps earlier at fast than in
+release 1.2, and ``axil_clk`` 96 and 41 ps earlier. A chip that keeps
+release 1.2's balance would lose these on paths into the pixel and
+AXI4-Lite ports, so the chip's tree takes the figures above. The ``clk``
+tree has eight cells from the pin to every register; the spread of the
+``clk`` registers' arrivals at slow is 0.142 ns, and 0.149 ns with the
+chip's fill modelled as in section 7 (run 13, ``make g175-fill-timing``).
+The Liberty views give the model's own clock insertion (the midpoint of
+its least and greatest tree delay): 1.473 and 1.472 ns at slow, 0.626 and
+0.627 ns at fast.
+
+8.3 Port timing
+---------------
+
+The port budgets are release 1.0's in nanoseconds: pixel inputs 2.5 ns
+and pixel outputs 3.1 ns of the ``clk`` period, AXI4-Lite 6.8 ns of the
+``axil_clk`` period, which now leaves 4.63 ns, and resets and test pins a
+quarter of their clock's period (1.4285 and 2.857 ns). The views check
+reads the written constraints' budgets against the Liberty models with
+the latencies above. Its least slacks are:
+
+.. table:: Least port slack of the views, release 2.0 (run 13)
+
+   ======  ==================================  ==================================
+   Corner  Late (setup or output delay)        Early (hold or output minimum)
+   ======  ==================================  ==================================
+   Slow    +0.276 ns, ``m_axis_tready``        +0.362 ns, ``rst_n``
+   Fast    +1.585 ns, ``m_axis_tready``        +0.118 ns, ``rst_n``
+   ======  ==================================  ==================================
+
+``m_axis_tready`` feeds the output FIFO's clock-gate enables, for which
+the slow model asks 0.693 ns of setup, so the chip must deliver it within
+its 3.1 ns budget with this margin; the other pixel ports keep at least
++1.058 ns and the AXI4-Lite ports at least +2.549 ns at slow. The models
+carry no on-chip variation (section 1).
+
+8.4 Test and spare cells
+------------------------
+
+The 16 chains shift at 25 MHz as in section 5. Chains 0 to 14 on ``clk``
+hold 714 or 715 flops each and chain 15 on ``axil_clk`` 95 flops, 10,818
+in all (run 13, floorplan check); the test program takes these lengths
+and the grade's chain order from its netlist. The 59 spare flops are on
+nine of the ``clk`` chains, five to twelve a chain, and shift like any
+other flop; their data input is tied low, so they capture 0.
+
+The 59 spare groups for metal-only changes are listed with every cell's
+place in ``doc/spares_175.rst``. Each group holds a NAND2, a NOR2, an
+inverter, a MUX2, an XOR2, a buffer and a scan flop, with inputs on the
+group's tie cells and outputs open; the picture ``runs/layout_175.png``
+marks them.
+
+8.5 Power and fill
+------------------
+
+Release 2.0 takes 78.79 mW on the sustained workload at 175 MHz, of which
+the tree cells and clock gates take 18.48 mW (run 13, sign-off). With the
+chip's fill modelled as in section 7, setup keeps +0.018 ns at slow, hold
++0.118 ns at fast, the clock slew stays at 0.184 ns and the ``clk`` spread
+at 0.149 ns, within the 0.158 ns of the grade's budget (run 13).
