@@ -30,4 +30,7 @@ stage does not give.
    09   3d4c036, release 1.1    release    +0.163    0.00      +0.092    \-        0      1,377,175   09_release_1_1.rst
    10   9e10a96, release 1.2    release    +0.156    0.00      +0.078    \-        0      1,359,889   10_release_1_2.rst
    11   e7a3965, release 1.2    release    +0.341    0.00      +0.078    \-        0      1,360,858   11_release_1_2_repair.rst
+   12   d7e2a67, 1.2 at 175     analysis   -0.180    \-        +0.079    \-        \-     \-          12_grade_175_analysis.rst
+   13   98af1c4, grade 175      sign-off   +0.145    0.00      +0.115    6         0      1,386,420   13_grade_175.rst
+   14   df012df, release 2.0    release    +0.145    0.00      +0.115    6         0      1,386,420   14_release_2_0.rst
    ===  ======================  =========  ========  ========  ========  ========  =====  ==========  ===============================
