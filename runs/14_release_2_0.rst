@@ -102,3 +102,17 @@ on a clean checkout of commit 98af1c4 and passed in 2,254 s (38 minutes), agains
 limit of 60 minutes and the aim of 30. CI's streams at that commit are
 those of this release; the views checks' clock comparison, added since,
 takes seconds.
+
+The landing check on commit e660be0 failed after 2,470 s: the fault case
+of release 1.2's route check could not write its altered DEF (``awk:
+write failure (No space left on device)``). In the part of its output on
+record, no other stream failed. The disk was shared with this project's
+release and trial builds outside the checkout, 106 GB of them, of which
+52 GB were removed. ``.ci/run`` was then run on a clean clone of e660be0, with an
+empty ``HOME`` and no other run of this project on the machine, and
+passed with all 17 streams in 2,693 s (45 minutes, 21:15:43 to 22:00:36);
+the build folder, sampled every 30 s with ``du``, peaked at 14,097,636
+KiB (13.4 GiB). ``.ci/run`` now refuses to start with less than 16 GiB
+free (``CI_DISK_NEED_GIB``), and was seen to refuse with a demand of
+100,000 GiB, with a value that is not a number and with unreadable
+``df`` output.
