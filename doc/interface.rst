@@ -64,14 +64,16 @@ it (section 4).
 
 Revision 2 adds the two defect count registers and raises the ID. Release
 1.0 reads 0 at their addresses, and both revisions are otherwise the same.
-The table below lists the registers of both.
+Revision 3 adds STATUS bit 5, DEFECT_SEEN (section 2.2), and raises the ID
+again; bit 5 reads 0 in the earlier revisions. The table below lists the
+registers of all three.
 
 .. table:: Registers
 
    ==============  ==============  ======  ============================================================================
    Address         Name            Access  Contents
    ==============  ==============  ======  ============================================================================
-   0x000           ID              RO      0x504E5301 in release 1.0, 0x504E5302 in revision 2
+   0x000           ID              RO      0x504E5301 in release 1.0, 0x504E5302 in revision 2, 0x504E5303 in revision 3
    0x004           PARAMS          RO      4:0 ``CLASSES``
    0x008           CONTROL         WO      0 FLUSH, 1 CLEAR_ALL; writing 1 starts the action, reads 0
    0x00C           STATUS          RW1C    sticky bits below; bit 8 FLUSH_BUSY is read-only
@@ -92,6 +94,7 @@ The table below lists the registers of both.
    2    TUSER_MISPLACED  TUSER arrives at a column other than 0
    3    BEATS_DROPPED    input beats were dropped while waiting for TUSER
    4    SHORT_SWATH      a swath ended with fewer than 4 lines
+   5    DEFECT_SEEN      revision 3: a result with the defect flag was delivered (section 2.2)
    8    FLUSH_BUSY       a FLUSH is in progress (read-only)
    ===  ===============  ================================================
 
@@ -147,6 +150,29 @@ FLUSH_BUSY reads 0, because the FLUSH delivers the swath's last results
 first. Results that a core reset discards are never delivered and never
 counted.
 
+2.2 Defect seen (revision 3)
+----------------------------
+
+STATUS bit 5, DEFECT_SEEN, is set by every delivered result with the
+defect flag, so software can poll STATUS between swaths and read DEFECTS
+and LAST_DEFECTS only when a defect has been delivered since it last
+cleared the bit. Like the other sticky bits, it is cleared by a write of
+STATUS with bit 5 set to 1, and writing 0 leaves it as it is.
+
+The bit is set at D + 1 for a delivery at edge D, as the counts are, and
+it enters the read word at the same register stage as the counts (A + 2,
+from the state held after A + 1). A STATUS read therefore sees exactly the
+deliveries that a DEFECTS read at the same request edge counts: bit 5 reads
+1 when, and only when, a defect was delivered at an edge D with D + 1 <=
+A + 1 and after the last clear. Every delivered defect sets the bit,
+including one delivered while the count in DEFECTS is saturated at
+0xFFFFFF.
+
+A clear takes effect at the edge after the core takes the write (A + 2,
+for a write whose request is raised at A). A defect delivered at A + 1
+sets the bit at that same edge, and the bit stays set, as for the other
+sticky bits. A defect delivered at A or earlier is cleared by the write.
+
 3 Accesses and requests that meet
 =================================
 
@@ -179,6 +205,10 @@ later pixel.
    DEFECTS and LAST_DEFECTS read as a pair (revision 2)    they belong together when their swath numbers differ by 1 (modulo 256); otherwise a swath started between the two reads
    FLUSH or CLEAR_ALL against the counts (revision 2)      the counts are unchanged; the results that a FLUSH delivers are counted in their swath as any other
    write of DEFECTS or LAST_DEFECTS (revision 2)           answered OKAY and ignored
+   STATUS read against deliveries (revision 3)             bit 5 is 1 exactly when a DEFECTS read at the same request edge counts a defect delivered since the last clear (section 2.2)
+   DEFECT_SEEN clear against a new defect (revision 3)     a defect delivered in the core cycle in which the clear takes effect leaves bit 5 set
+   defect delivered with DEFECTS saturated (revision 3)    sets bit 5, although the count stays at 0xFFFFFF
+   FLUSH or CLEAR_ALL against DEFECT_SEEN (revision 3)     bit 5 is unchanged; defects among the results that a FLUSH delivers set it
    ======================================================  ======================================================================================================================================================================
 
 4 Accesses caught by a reset
@@ -198,4 +228,8 @@ later pixel.
    core reset and the counts (revision 2)        DEFECTS and LAST_DEFECTS are cleared to 0 as soon as ``rst_n`` is asserted, and the next delivered result with TUSER is swath 1
    AXI4-Lite reset and the counts (revision 2)   the counts are kept and counting goes on
    count read in the first cycle after a reset   accepted once the ready signals rise; after a core reset it returns the counts of deliveries since the reset (0 until the first one), after an AXI4-Lite reset alone the counts as if there had been no reset
+   core reset and DEFECT_SEEN (revision 3)       cleared to 0 as soon as ``rst_n`` is asserted; the next delivered defect sets it again
+   AXI4-Lite reset and DEFECT_SEEN (revision 3)  kept, and still set by deliveries during the AXI4-Lite reset
+   both resets together (revision 3)             as the core reset: DEFECT_SEEN, DEFECTS and LAST_DEFECTS are 0 once both resets are released
+   STATUS read in the first cycle after a reset  accepted once the ready signals rise; after a core reset bit 5 reads 0 until a defect is delivered, after an AXI4-Lite reset alone it reads as if there had been no reset
    ============================================  ==================================================================================================================================================
