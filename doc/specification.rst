@@ -1071,8 +1071,10 @@ about 0.2 ns lower than sign-off does.
 
 The floorplan reads the pins, the SRAM places and the units' bands from
 release 1.0's floorplan, which releases 1.1 and 1.2 keep. The grade's
-netlist is 1.3% larger than revision 2's (69,893 cells), so the core starts
-at 63.1% and the transform and classifier bands at up to 72.5%. Holding
+synthesized netlist holds 69,883 cells, 3.0% more than revision 2's 67,832
+(``synth_cells`` of ``pns_segmenter-175`` and ``pns_segmenter-rev2`` in the
+sign-off runs of run 14), so the core starts at 63.1% and the transform and
+classifier bands at up to 72.5%. Holding
 the loop, its pre-read stage and the variance file in one square (758
 registers and 4,249 cells at 65%) cost the loop 0.21 ns at detailed
 routing, so the placer keeps them together unaided (run 13).
@@ -1167,3 +1169,104 @@ sign-off command, the second by the project's own checks.
 
 The tree's aims are about ten levels, at most 1.5 ns of insertion at slow
 and ``clk`` skew at most 0.145 ns without fill.
+
+11 Release 2.1: revision 3 in metal
+===================================
+
+Release 2.1 is revision 3 made on release 2.0's routed database by
+rewiring its spare cells. The masks of the transistors, contacts and cells
+stay as they are, and only the wiring layers change. Revision 3 adds
+STATUS bit 5, DEFECT_SEEN, and the ID 0x504E5303 (interface description,
+section 2.2). Everything else is revision 2's, at 175 MHz against the
+grade's limits.
+
+11.1 Function
+-------------
+
+DEFECT_SEEN is a sticky bit of ``control_regs``, set by
+``defect_delivered`` from ``defect_count``, which is ``delivery_valid``,
+``delivery_ready`` and ``delivery_defect`` all high. The bit is not taken
+from the count's enable, which stops at saturation. It enters the core's
+own read word (``own_rdata``), the register stage of ``defect_count``'s
+read word, so that a STATUS read and a DEFECTS read at the same request see
+the same deliveries. The RTL change is ``eco/rev3/rtl.patch`` on release
+2.0's source set, which is revision 2's patched copy, because release 2.0
+closed without its reserve patch.
+
+11.2 Metal-only method
+----------------------
+
+The change is found as a logic difference before any layout step.
+Revision 3's copy is synthesized with the grade's constraints and the
+release's script, and ``scripts/eco_spares.py`` compares the input cone of
+every register with revision 2's synthesized netlist. Cones are simulated
+for every input combination where they have at most 20 leaves, and under a
+random draw otherwise. The difference is one new register and two changed
+data inputs of ``own_rdata``. The new logic is written by hand as a short
+list of gate functions and the existing nets that they read
+(``eco/rev3/gates.txt``). Each gate takes the nearest unused spare of its
+kind, and each tapped signal is read from the copy of its net, through
+buffers and inverter pairs, that has a pin nearest to the spare. The
+patched layout netlist is simulated against revision 3's synthesized
+netlist before any edit is made, and the map stops on a difference.
+
+The spares serve as below. The MUX2 spare gives the two-input functions
+that the group lacks.
+
+.. table:: Spare functions
+
+   ==========  ====================  ======================================================
+   Function    Spare                 Connection
+   ==========  ====================  ======================================================
+   NAND2       ``sg13g2_nand2_1``    both inputs moved off the tie net
+   Inverter    ``sg13g2_inv_1``      input moved off the tie net
+   OR2         ``sg13g2_mux2_1``     inputs on S and A0, A1 kept on the high tie
+   AND2        ``sg13g2_mux2_1``     inputs on S and A1, A0 moved to the low tie
+   Register    ``sg13g2_sdfrbpq_1``  D and RESET_B rewired, CLK, SCE, SCD and Q's net kept
+   ==========  ====================  ======================================================
+
+The ECO script (``flow/eco_rev3.tcl``) applies the connections to release
+2.0's database and lists every net whose pins changed. No cell is added,
+removed, moved or resized, including fill and tie cells, so the base
+layers stay release 2.0's. A register whose data input moves to a new gate
+has its old net cut there and the gate's output joined to it. A net that
+lost a pin is routed again whole, because its old wiring still reaches the
+pin, and a net that only gained pins keeps its wiring. The changed nets
+are routed in a separate session in which every other net is special
+wiring, on Metal2 to Metal5 with Metal1 only for pin access, and their
+wiring is spliced into the patched DEF. Since no cell may move, a pin
+without access stops the step. The route check compares the wiring of
+every net with release 2.0's against the ECO's list, and the floorplan
+check counts used and free spares, with every used spare's inputs driven
+and every free spare's still tied.
+
+The timing of the new paths is estimated before routing on release 2.0's
+sign-off parasitics at slow, with the changed nets as lumped wire
+capacitance from their half-perimeter length, plain and with the fill's
+10%.
+
+11.3 Targets
+------------
+
+The release's targets are listed below. The first group is judged by the
+sign-off command, the second by the project's own checks.
+
+.. table:: Targets of release 2.1
+
+   =============================================  ==============================================
+   Target                                         Value
+   =============================================  ==============================================
+   Sign-off, both modes, slow and fast corners    SIGNOFF PASS for ``pns_segmenter-rev3``
+   Cells added, removed, resized and moved        0 each
+   Nets rerouted                                  exactly the nets of the ECO's list
+   Power, sustained workload                      at most 80.0 mW
+   Tree cells and clock gates                     at most 18.5 mW
+   Frozen                                         release 2.0's base layers, ports, pins, pin order, outline and TopMetal1
+   Function                                       routed netlist equal to revision 3's RTL
+   Timing with fill                               as release 2.0 (section 10.4)
+   Class-noise loop, slow, 5% OCV                 positive plain and with fill, no exception
+   Clock arrivals                                 insertion and mean register arrival of both clocks within 5 ps of release 2.0's at slow and fast
+   Scan                                           16 chains shift with release 2.0's lengths
+   GDS layers                                     differences only on Metal1 to Metal5 and Via1 to Via4
+   Abstract                                       pins, outline and keep-out opening equal to release 2.0's
+   =============================================  ==============================================
