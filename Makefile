@@ -32,6 +32,9 @@ all: place
 # Release 2.0: the 175 MHz grade of revision 2
 -include flow/grade175.mk
 
+# Revision 3: metal-only ECO on release 2.0
+-include eco/rev3.mk
+
 # Continuous integration, in streams side by side
 -include tests/ci.mk
 

@@ -1,0 +1,35 @@
+# ===========================================================================
+# gates.txt : revision 3 logic on release 2.0's spare cells
+# ===========================================================================
+
+# Existing nets of release 2.0's routed netlist that the change reads, by
+# the name that synthesis gave them or by a pin on them. The map may take
+# another net that carries the same signal through buffers, where one of
+# its pins lies nearer to the spare that reads it.
+tap  status_0_read  u_control_regs/_137_              # STATUS read and bit 0, into own_rdata[0]
+tap  id_read        u_control_regs/_145_              # ID read, into own_rdata[9]
+tap  status_read    u_control_regs/_136_              # STATUS read
+tap  status_write   u_control_regs/_148_              # STATUS write
+tap  write_bit_5    pin:u_control_regs/cfg_wdata[5]$_DFFE_PP_/Q
+tap  undelivered    u_defect_count/_008_              # NAND of delivery_valid and _ready
+tap  defect         u_defect_count/delivery_defect    # defect flag of the delivery
+tap  core_reset     pin:u_control_regs/status_sticky[4]$_DFF_PN0_/RESET_B
+
+# New logic, each gate on a spare of its kind. The MUX2 spare serves as
+# OR2 (S and A0 the inputs, A1 on the group's high net) and as AND2 (S and
+# A1 the inputs, A0 on the group's low net).
+gate  id_bit_0       or2    status_0_read  id_read
+gate  clear_n        nand2  status_write   write_bit_5
+gate  held_n         nand2  defect_seen    clear_n
+gate  delivered      inv    undelivered
+gate  set_n          nand2  delivered      defect
+gate  defect_seen_d  nand2  held_n         set_n
+gate  read_bit_5     and2   status_read    defect_seen
+
+# DEFECT_SEEN on a spare scan flop: data input and reset rewired, clock and
+# scan connections kept
+flop  defect_seen    defect_seen_d  core_reset  u_control_regs/status_sticky[5]$_DFF_PN0_
+
+# Data inputs of existing registers moved to the new logic
+sink  u_control_regs/own_rdata[0]$_DFF_PN0_  D  id_bit_0
+sink  u_control_regs/own_rdata[5]$_DFF_PN0_  D  read_bit_5
