@@ -124,7 +124,7 @@ def read_def(path):
     die = [int(value) / units for value in re.search(
         r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     layout = {"units": units, "die": die, "rows": [], "components": {}, "pins": {},
-              "blockages": [], "special": [], "routes": [], "nets": {}}
+              "blockages": [], "special": [], "routes": [], "nets": {}, "inputs": set()}
 
     for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         x, y, _, count, _, step, _ = match.groups()
@@ -147,6 +147,8 @@ def read_def(path):
         match = re.search(r"-\s+(\S+)\s+\+ NET", entry)
         place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
         layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        if match and "+ DIRECTION INPUT" in entry:
+            layout["inputs"].add(match.group(1))
         if match and place and layer:
             x, y = int(place.group(1)), int(place.group(2))
             rect = [int(v) for v in layer.groups()[1:]]
@@ -462,7 +464,7 @@ def check_chains(verdict, settings, layout, macros, chains):
                      "%-8s %2d chains of %d to %d flops" % (clock, len(values), min(values), max(values)))
 
 
-def check_spares(verdict, settings, layout, macros, chains):
+def check_spares(verdict, settings, layout, macros, chains, use=None):
     prefix = settings["spare_prefix"]
     columns, rows = (int(value) for value in tcl_words(settings["spare_grid"]))
     words = tcl_words(settings["spare_ties"]) + tcl_words(settings["spare_cells"])
@@ -528,6 +530,9 @@ def check_spares(verdict, settings, layout, macros, chains):
     verdict.line("spares", found and not outside,
                  "every group in its grid cell of %.0f x %.0f um, at most %.1f um from its centre%s"
                  % (pitch_x, pitch_y, farthest, "; outside: " + ", ".join(outside[:4]) if outside else ""))
+    if use is not None:
+        check_spare_use(verdict, settings, layout, macros, chains, found, kinds, use)
+        return
 
     def driver(net):
         for instance, pin in loads.get(net, []):
@@ -573,6 +578,175 @@ def check_spares(verdict, settings, layout, macros, chains):
     spread = "on %d chains, %d to %d a chain" % (len(per_chain), min(per_chain.values()), max(per_chain.values())) \
         if per_chain else "on no chain"
     verdict.line("spares", flops and not problems, "%d spare flops with D tied, clocked from %s, %s%s"
+                 % (len(flops), clock, spread, "; " + "; ".join(problems[:4]) if problems else ""))
+
+
+# ---------------------------------------------------------------------------
+# Spares after a metal-only ECO
+# ---------------------------------------------------------------------------
+
+# Flop inputs that a free spare flop keeps on its group's tie cells
+FLOP_TIES = {"D": "tielo", "RESET_B": "tiehi"}
+
+
+def read_used_spares(path):
+    named, problems = {}, []
+    for number, line in enumerate(open(path), 1):
+        text = line.rstrip("\r\n")
+        if not text.strip() or text.startswith("#"):
+            continue
+        name, tab, purpose = text.partition("\t")
+        if not tab or not re.fullmatch(r"\S+", name) or not purpose.strip():
+            problems.append("unreadable line %d" % number)
+        elif name in named:
+            problems.append("named twice: %s" % name)
+        else:
+            named[name] = purpose.strip()
+    return named, problems
+
+
+def read_spare_list(path):
+    cells = {}
+    for line in open(path):
+        match = re.match(r"\s+``(\S+)``\s+(\S+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(\S+)\s*$", line)
+        if match:
+            name, master, x, y, orient = match.groups()
+            cells[name] = (master, float(x), float(y), orient)
+    return cells
+
+
+def check_spare_use(verdict, settings, layout, macros, chains, found, kinds, use):
+    named, unreadable, base = use
+    prefix = settings["spare_prefix"]
+    components = layout["components"]
+    pin_net, loads = net_maps(layout)
+
+    def pins(name):
+        return macros[components[name]["master"]]["pins"]
+
+    def output(name):
+        return next((pin for pin, direction in pins(name).items() if direction == "OUTPUT"), None)
+
+    def driven(net):
+        for instance, pin in loads.get(net, []):
+            if instance == "PIN" and pin in layout["inputs"]:
+                return True
+            if instance != "PIN" and pins(instance).get(pin) in ("OUTPUT", "INOUT"):
+                return True
+        return False
+
+    # Spares of the base layout, in place
+    pattern = re.compile(r"%s_\d+_\d+_\w+$" % re.escape(prefix))
+    present = {name for name in components if pattern.match(name)}
+    missing = sorted(set(base) - present)
+    masters = ["%s %s" % (name, components[name]["master"]) for name in sorted(set(base) & present)
+               if components[name]["master"] != base[name][0]]
+    moved = [name for name in sorted(set(base) & present)
+             if components[name]["x"] is None or components[name]["orient"] != base[name][3]
+             or abs(components[name]["x"] - base[name][1]) > 0.005 or abs(components[name]["y"] - base[name][2]) > 0.005]
+    extra = sorted(present - set(base))
+    verdict.line("spares", base and not (missing or masters or moved or extra),
+                 "%d spares of the base layout, each in place with its master%s%s%s%s"
+                 % (len(base), "; missing: " + ", ".join(missing[:4]) if missing else "",
+                    "; other masters: " + ", ".join(masters[:4]) if masters else "",
+                    "; moved: " + ", ".join(moved[:4]) if moved else "",
+                    "; not in the base layout: " + ", ".join(extra[:4]) if extra else ""))
+
+    # Departures of each spare from its free connection
+    kind_of, departures = {}, {}
+    for cells in found.values():
+        tie_nets = {kind: pin_net.get((name, output(name))) for kind, name in cells.items() if kind in ("tielo", "tiehi")}
+        for kind, name in cells.items():
+            kind_of[name] = kind
+            texts = departures[name] = []
+            if kind in ("tielo", "tiehi"):
+                net = tie_nets[kind]
+                outside = [instance for instance, _ in loads.get(net, []) if instance not in cells.values()]
+                if outside:
+                    texts.append("%s %s drives %d pins outside its group" % (name, output(name), len(outside)))
+            elif pins(name).get("SCD"):
+                for pin, tie in FLOP_TIES.items():
+                    net = pin_net.get((name, pin))
+                    if net is None or net != tie_nets.get(tie):
+                        texts.append("%s %s off %s (on %s)" % (name, pin, tie_nets.get(tie), net))
+                net = pin_net.get((name, "Q"))
+                off_chain = [(instance, pin) for instance, pin in loads.get(net, [])
+                             if instance != name and instance != "PIN" and pin != "SCD"
+                             and not (pin == "A" and re.search(r"buf|dlygate", components[instance]["master"]))]
+                if off_chain:
+                    texts.append("%s Q drives %d pins off its chain" % (name, len(off_chain)))
+            else:
+                for pin, direction in sorted(pins(name).items()):
+                    net = pin_net.get((name, pin))
+                    if direction == "INPUT" and (net is None or net not in tie_nets.values()):
+                        texts.append("%s %s off its tie nets (on %s)" % (name, pin, net))
+                    elif direction == "OUTPUT" and net is not None and len(loads[net]) > 1:
+                        texts.append("%s %s drives %d pins" % (name, pin, len(loads[net]) - 1))
+    used = {name for name, departed in departures.items() if departed}
+
+    # Count by kind
+    by_kind = ", ".join("%s %d/%d" % (kind, sum(1 for n in used if kind_of[n] == kind),
+                                      sum(1 for n in kind_of if kind_of[n] == kind and n not in used))
+                        for kind in kinds)
+    verdict.line("spares", bool(kind_of), "%d used, %d free of %d (used/free: %s)"
+                 % (len(used), len(kind_of) - len(used), len(kind_of), by_kind))
+
+    # The list against the layout
+    strangers = sorted(set(named) - set(kind_of))
+    idle = sorted((set(named) & set(kind_of)) - used)
+    verdict.line("spares", not (unreadable or strangers or idle),
+                 "%d cells named by the used-spare list, each a used spare%s%s%s"
+                 % (len(named), "; " + "; ".join(unreadable[:4]) if unreadable else "",
+                    "; not a spare: " + ", ".join(strangers[:4]) if strangers else "",
+                    "; named but free: " + ", ".join(idle[:4]) if idle else ""))
+    unlisted = sorted(used - set(named))
+    verdict.line("spares", not unlisted, "every spare that the list leaves out is free%s"
+                 % ("; used but not named: " + ", ".join(unlisted[:4]) if unlisted else ""))
+
+    # Used spares: inputs driven, logic outputs loaded
+    chosen = sorted(set(named) & set(kind_of))
+    problems = []
+    for name in chosen:
+        for pin, direction in sorted(pins(name).items()):
+            net = pin_net.get((name, pin))
+            if direction == "INPUT" and net is None:
+                problems.append("%s %s unconnected" % (name, pin))
+            elif direction == "INPUT" and not driven(net):
+                problems.append("%s %s on undriven net %s" % (name, pin, net))
+    verdict.line("spares", not problems, "%d used spares with every input driven%s"
+                 % (len(chosen), "; " + "; ".join(problems[:4]) if problems else ""))
+    logic = [name for name in chosen if kind_of[name] not in ("tielo", "tiehi") and not pins(name).get("SCD")]
+    problems = ["%s %s drives nothing" % (name, output(name)) for name in logic
+                if len(loads.get(pin_net.get((name, output(name))), [])) < 2]
+    verdict.line("spares", not problems, "%d used logic spares, each output driving a load%s"
+                 % (len(logic), "; " + "; ".join(problems[:4]) if problems else ""))
+
+    # Free spares: still tied
+    free = sorted(set(kind_of) - set(named))
+    for label, members in (
+            ("free logic spares with every input on its group's tie nets and every output open",
+             [n for n in free if kind_of[n] not in ("tielo", "tiehi") and not pins(n).get("SCD")]),
+            ("free spare flops with D on the group's low net, RESET_B on its high net and Q on the chain alone",
+             [n for n in free if pins(n).get("SCD")]),
+            ("free tie cells driving their own group alone",
+             [n for n in free if kind_of[n] in ("tielo", "tiehi")])):
+        problems = [text for name in members for text in departures[name]]
+        verdict.line("spares", members and not problems, "%d %s%s"
+                     % (len(members), label, "; " + "; ".join(problems[:4]) if problems else ""))
+
+    # Every spare flop clocked and chained, used or free
+    clock = settings["spare_clock"]
+    clock_of = clock_tracer(layout, macros, pin_net)
+    flops = sorted(name for name in kind_of if pins(name).get("SCD"))
+    problems = ["%s clocked from %s" % (name, clock_of(name)) for name in flops if clock_of(name) != clock]
+    problems += ["%s on no chain" % name for name in flops if name not in chains["chain_of"]]
+    per_chain = {}
+    for name in flops:
+        if name in chains["chain_of"]:
+            per_chain[chains["chain_of"][name]] = per_chain.get(chains["chain_of"][name], 0) + 1
+    spread = "on %d chains, %d to %d a chain" % (len(per_chain), min(per_chain.values()), max(per_chain.values())) \
+        if per_chain else "on no chain"
+    verdict.line("spares", flops and not problems, "%d spare flops clocked from %s, %s%s"
                  % (len(flops), clock, spread, "; " + "; ".join(problems[:4]) if problems else ""))
 
 
@@ -622,8 +796,21 @@ def main():
     parser.add_argument("--placed", default="build/pnr/4_place.def")
     parser.add_argument("--regions", default="build/pnr/1_floorplan.regions")
     parser.add_argument("--only", nargs="*", choices=CHECKS)
+    parser.add_argument("--used-spares", help="cells that a metal-only ECO used, a name and a tab before each use")
+    parser.add_argument("--base-spares", help="generated spare list of the layout that the ECO changed")
     args = parser.parse_args()
     only = list(CHECKS) if args.only is None else args.only
+    if args.used_spares and not args.base_spares:
+        parser.error("--used-spares needs --base-spares")
+    use = None
+    if args.used_spares:
+        for path in (args.used_spares, args.base_spares):
+            if not os.path.exists(path):
+                sys.exit("check_floorplan: no file %s" % path)
+        base = read_spare_list(args.base_spares)
+        if not base:
+            sys.exit("check_floorplan: no spare cell listed in %s" % args.base_spares)
+        use = read_used_spares(args.used_spares) + (base,)
 
     settings = read_settings(args.settings)
     macros = read_lef([setting_path(settings, name) for name in ("tech_lef", "cell_lef", "sram_lef")])
@@ -650,7 +837,7 @@ def main():
     if "chains" in only:
         check_chains(verdict, settings, placed, macros, chains)
     if "spares" in only and "spare_grid" in settings:
-        check_spares(verdict, settings, placed, macros, chains)
+        check_spares(verdict, settings, placed, macros, chains, use)
     elif "spares" in only and args.only is not None:
         verdict.line("spares", False, "the settings name no spares")
     if "layers" in only:
