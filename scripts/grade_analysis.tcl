@@ -24,13 +24,23 @@ proc need {file} {
 # Layout, parasitics and constraints
 # ---------------------------------------------------------------------------
 
-# The cell Liberty is the platform's copy, which sign-off reads
+# The cell Liberty is the platform's copy, which sign-off reads, unless
+# GRADE_LIBERTY asks for the kit's own, a later revision with other tables.
+# The SRAM Liberty is the kit's in both.
 set corners {
   slow {slow_1p08V_125C slow_1p08V_125C}
   fast {fast_1p32V_m40C fast_1p32V_m55C}
 }
 lassign [dict get $corners $corner] corner_name sram_corner
-set libs [list $platform/lib/sg13g2_stdcell_$corner_name.lib \
+set cell_lib_dirs [dict create platform $platform/lib kit $kit/sg13g2_stdcell/lib]
+set liberty platform
+if {[info exists ::env(GRADE_LIBERTY)] && $::env(GRADE_LIBERTY) ne ""} {
+  set liberty $::env(GRADE_LIBERTY)
+}
+if {![dict exists $cell_lib_dirs $liberty]} {
+  error "grade_analysis: GRADE_LIBERTY is $liberty, not platform or kit"
+}
+set libs [list [dict get $cell_lib_dirs $liberty]/sg13g2_stdcell_$corner_name.lib \
                $kit/sg13g2_sram/lib/${sram_master}_$sram_corner.lib]
 set spef [need $parasitics/$corner_name.spef]
 foreach file [concat $libs [list $tech_lef $cell_lef $sram_lef $sdc $layout]] {
@@ -210,6 +220,10 @@ set shown    5
 puts $summary "layout\t[file normalize $layout]"
 puts $summary "parasitics\t[file normalize $spef]"
 puts $summary "constraints\t[file normalize $sdc]"
+# Reports on the platform's Liberty keep their earlier form
+if {$liberty ne "platform"} {
+  puts $summary "liberty\t[file normalize [lindex $libs 0]]"
+}
 puts $summary "mode\t$mode"
 puts $summary "corner\t$corner"
 foreach {class label test} $classes {
@@ -220,6 +234,9 @@ lappend report "Endpoints by path class in mode $mode at $corner_name"
 lappend report "  layout       [file normalize $layout]"
 lappend report "  parasitics   [file normalize $spef]"
 lappend report "  constraints  [file normalize $sdc]"
+if {$liberty ne "platform"} {
+  lappend report "  liberty      [file normalize [lindex $libs 0]]"
+}
 lappend report "  groups       [llength $tready_pins] FIFO gate enables on m_axis_tready, [llength $loop_cells] loop registers, [llength $sram_cells] SRAMs, [llength $gate_cells] clock gates"
 
 foreach {side check} {max setup min hold} {

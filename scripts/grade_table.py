@@ -35,14 +35,14 @@ def fail(text):
     sys.exit(f"grade_table: {text}")
 
 
-def read_classes(path, mode, corner):
+def read_classes(path, mode, corner, extra=()):
     if not path.is_file():
         fail(f"no file {path}")
     session = {"labels": {}, "order": [], "classes": {}, "totals": {}, "figures": {}}
     for line in path.read_text().splitlines():
         fields = line.split("\t")
         kind = fields[0]
-        if kind in ("layout", "parasitics", "constraints", "mode", "corner", "verdict") and len(fields) == 2:
+        if kind in ("layout", "parasitics", "constraints", "mode", "corner", "verdict", *extra) and len(fields) == 2:
             session[kind] = fields[1]
         elif kind == "label" and len(fields) == 3:
             session["labels"][fields[1]] = fields[2]
@@ -56,7 +56,7 @@ def read_classes(path, mode, corner):
             session["figures"][fields[1]] = (float(fields[2]), fields[3], fields[4])
         else:
             fail(f"cannot parse {path}: {line}")
-    for key in ("layout", "parasitics", "constraints", "mode", "corner", "verdict"):
+    for key in ("layout", "parasitics", "constraints", "mode", "corner", "verdict", *extra):
         if key not in session:
             fail(f"{path} has no {key}")
     if (session["mode"], session["corner"]) != (mode, corner):

@@ -70,6 +70,19 @@ foreach command {set_case_analysis set_disable_timing set_clock_groups} {
 # Layout, parasitics and both modes at the slow corner
 # ---------------------------------------------------------------------------
 
+# LOOP_LIBERTY (platform or kit) sets the cell Liberty of a run; without
+# it the settings' own stands. The SRAM Liberty is the settings' in both.
+set liberty_line {}
+if {[info exists ::env(LOOP_LIBERTY)] && $::env(LOOP_LIBERTY) ne ""} {
+  set cell_lib_dirs [dict create platform $platform/lib kit $kit/sg13g2_stdcell/lib]
+  if {![dict exists $cell_lib_dirs $::env(LOOP_LIBERTY)]} {
+    error "loop_check: LOOP_LIBERTY is $::env(LOOP_LIBERTY), not platform or kit"
+  }
+  set cell_lib [dict get $cell_lib_dirs $::env(LOOP_LIBERTY)]/sg13g2_stdcell_slow_1p08V_125C.lib
+  set slow_libs [lreplace $slow_libs 0 0 $cell_lib]
+  set liberty_line "  liberty      [file normalize $cell_lib]"
+}
+
 foreach lib $slow_libs {
   read_liberty $lib
 }
@@ -261,6 +274,9 @@ lappend lines "Class-noise loop in mode func at slow_1p08V_125C, with the derate
 lappend lines "  layout       $layout_dir/final.odb"
 lappend lines "  parasitics   $spef"
 lappend lines "  constraints  [dict get $mode_sdcs func]"
+if {$liberty_line ne ""} {
+  lappend lines $liberty_line
+}
 lappend lines "  registers    [llength $loop_cells]: [dict get $sizes file] variance_entry\[*\].variance, [dict get $sizes read] pre_variance, [dict get $sizes forward] loop_variance"
 lappend lines "  timed        [dict size $timed] of [llength $loop_pins] data pins from the loop"
 lappend lines "  flow set     [llength $flow_cells] cells match $loop_registers, [llength $flow_names] of them registers"
