@@ -234,7 +234,7 @@ chain_lengths = awk -F '\t' 'NR > 1 {print $$1, $$3}' $(1)
 
 rev3-scan-sim: $(REV3_PNR_DIR)/final.def
 	$(MAKE) scan-sim SCAN_DEF=$(REV3_PNR_DIR)/final.def SCAN_DIR=$(REV3_SCAN_DIR)
-	$(MAKE) g175-scan-sim
+	@test -s $(G175_SCAN_DIR)/chains.tsv || { echo "rev3-scan-sim: no chains of release 2.0 (make g175-scan-sim)"; exit 1; }
 	@$(call chain_lengths,$(G175_SCAN_DIR)/chains.tsv) > $(REV3_SCAN_DIR)/lengths_release.txt
 	@$(call chain_lengths,$(REV3_SCAN_DIR)/chains.tsv) > $(REV3_SCAN_DIR)/lengths.txt
 	@test $$(wc -l < $(REV3_SCAN_DIR)/lengths.txt) = 16 || { echo "rev3-scan-sim: not 16 chains"; exit 1; }

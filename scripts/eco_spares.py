@@ -24,6 +24,7 @@ FUNCTIONS = {
     "buf":   ("buf",   ["A"],      "X", {}),
     "or2":   ("mux2",  ["S", "A0"], "X", {"A1": "high"}),
     "and2":  ("mux2",  ["S", "A1"], "X", {"A0": "low"}),
+    "mux2":  ("mux2",  ["S", "A0", "A1"], "X", {}),
 }
 
 
@@ -32,7 +33,9 @@ FUNCTIONS = {
 # ---------------------------------------------------------------------------
 
 def read_gates(path):
-    taps, gates, flops, sinks = {}, [], [], []
+    """Taps, gates, flops and sinks of the list, and the order in which its
+    gates and flops take their spares"""
+    taps, gates, flops, sinks, order = {}, [], [], [], []
     for number, line in enumerate(open(path), start=1):
         words = line.split("#", 1)[0].split()
         if not words:
@@ -40,15 +43,18 @@ def read_gates(path):
         kind = words[0]
         if kind == "tap" and len(words) == 3:
             taps[words[1]] = words[2]
-        elif kind == "gate" and len(words) >= 4 and words[2] in FUNCTIONS:
+        elif kind == "gate" and len(words) >= 4 and words[2] in FUNCTIONS \
+                and len(words) - 3 == len(FUNCTIONS[words[2]][1]):
             gates.append((words[1], words[2], words[3:]))
+            order.append(words[1])
         elif kind == "flop" and len(words) == 5:
             flops.append((words[1], words[2], words[3], words[4]))
+            order.append(words[1])
         elif kind == "sink" and len(words) == 4:
             sinks.append((words[1], words[2], words[3]))
         else:
             sys.exit(f"eco_spares: {path}:{number}: cannot read {line.strip()!r}")
-    return taps, gates, flops, sinks
+    return taps, gates, flops, sinks, order
 
 
 def read_places(path):
@@ -257,7 +263,7 @@ def main():
             report.append(f"    {name.split('$')[0]} {pin} reads: {', '.join(support_names(new_values, new, net))}")
 
     # Gate list
-    taps, gates, flops, sinks = read_gates(args.gates)
+    taps, gates, flops, sinks, order = read_gates(args.gates)
     net_by_name = {}
     for net, name in layout.names.items():
         net_by_name[name] = net
@@ -346,9 +352,8 @@ def main():
         if used:
             report.append("")
             report.append(f"Spares left out for want of pin access: {', '.join(sorted(used))}")
-    for name, definition in signals.items():
-        if definition[0] == "tap":
-            continue
+    for name in order:
+        definition = signals[name]
         kind = "flop" if definition[0] == "flop" else FUNCTIONS[definition[1]][0]
         candidates = [cell for cell in spares[kind] if cell not in used]
         if not candidates:

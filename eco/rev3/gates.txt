@@ -15,20 +15,22 @@ tap  undelivered    u_defect_count/_008_              # NAND of delivery_valid a
 tap  defect         u_defect_count/delivery_defect    # defect flag of the delivery
 tap  core_reset     pin:u_control_regs/status_sticky[4]$_DFF_PN0_/RESET_B
 
-# New logic, each gate on a spare of its kind. The MUX2 spare serves as
-# OR2 (S and A0 the inputs, A1 on the group's high net) and as AND2 (S and
-# A1 the inputs, A0 on the group's low net).
-gate  id_bit_0       or2    status_0_read  id_read
-gate  clear_n        nand2  status_write   write_bit_5
-gate  held_n         nand2  defect_seen    clear_n
-gate  delivered      inv    undelivered
-gate  set_n          nand2  delivered      defect
-gate  defect_seen_d  nand2  held_n         set_n
-gate  read_bit_5     and2   status_read    defect_seen
-
-# DEFECT_SEEN on a spare scan flop: data input and reset rewired, clock and
-# scan connections kept
+# New logic, each gate on a spare of its kind, which the gates and the flop
+# take in the order below, the clear path first. The MUX2 spare serves as
+# OR2 (S and A0 the inputs, A1 on the group's high net), as AND2 (S and A1
+# the inputs, A0 on the group's low net) and as itself (S, A0, A1).
 flop  defect_seen    defect_seen_d  core_reset  u_control_regs/status_sticky[5]$_DFF_PN0_
+gate  defect_seen_d  mux2   clear_n        set            seen_or_set
+gate  clear_n        nand2  status_write   write_bit_5
+gate  seen_or_set    or2    defect_seen    set
+gate  set            nor2   undelivered    defect_n
+gate  defect_n       inv    defect
+gate  read_bit_5     and2   status_read    defect_seen
+gate  id_bit_0       or2    status_0_read  id_read
+
+# DEFECT_SEEN is on a spare scan flop above, whose data input and reset
+# are rewired while its clock and scan connections stay. A clear
+# (clear_n low) keeps only a defect delivered in its own cycle.
 
 # Data inputs of existing registers moved to the new logic
 sink  u_control_regs/own_rdata[0]$_DFF_PN0_  D  id_bit_0
