@@ -7,7 +7,7 @@ BUILD    := build
 THREADS  ?= 8
 PYTHON   ?= python3
 
-.PHONY: all ci picture picture-rev2 table-rev2 model-test cases bench-signoff unit-benches early signoff signoff-rev2 signoff-lp rev2-scan-sim picture-lp clean
+.PHONY: all ci picture picture-rev2 picture-rev3 table-rev2 model-test cases bench-signoff unit-benches early signoff signoff-rev2 signoff-lp rev2-scan-sim picture-lp clean
 
 all: place
 
@@ -64,15 +64,16 @@ early: $(BUILD)/pnr/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/4_place.def -j $(THREADS)
 
 # Full sign-off from a clean checkout: layouts to GDS, views, own checks
-# and the sign-off runs of releases 1.0.1, 1.1, 1.2 and 2.0. After a change
-# that moves the main figures: make signoff SIGNOFF_ARGS=--record
+# and the sign-off runs of releases 1.0.1, 1.1, 1.2, 2.0 and 2.1. After a
+# change that moves the main figures: make signoff SIGNOFF_ARGS=--record
 SIGNOFF_ARGS ?=
 
 # Release 1.0's floorplan and revision 2's sources come first, because both
 # streams read them. Then the releases' layouts and checks run beside the
-# grade's, and the sign-off runs follow in the same two streams: the
-# releases one after another, the grade beside them. Each stream is a
-# serial make of its own.
+# grade's, which release 2.1's ECO and checks follow. The sign-off runs
+# come next in three streams: releases 1.0.1 to 1.2 one after another, the
+# grade, and release 2.1, whose clock arrivals are then compared with the
+# grade's. Each stream is a serial make of its own.
 RELEASE_CHECKS = gds views views-check views-check-fault checks check-floorplan check-route equivalence \
                  equivalence-copy-fault
 REV2_CHECKS    = rev2-layout rev2-gds rev2-route-check rev2-route-check-fault rev2-views rev2-unit-benches \
@@ -82,9 +83,11 @@ LP_CHECKS      = lp-layout lp-gds lp-route-check lp-route-check-fault lp-views l
 signoff:
 	$(MAKE) -j1 $(PNR_DIR)/1_floorplan.odb $(REV2_DIR)/src.done
 	$(MAKE) -j2 signoff-release-checks signoff-175-stream-checks
-	$(MAKE) -j2 signoff-release-runs signoff-175-stream-run
+	$(MAKE) -j3 signoff-release-runs signoff-175-stream-run signoff-rev3-stream-run
+	$(MAKE) -j1 rev3-clock-compare rev3-clock-compare-fault
 
-.PHONY: signoff-release-checks signoff-release-runs signoff-175-stream-checks signoff-175-stream-run
+.PHONY: signoff-release-checks signoff-release-runs signoff-175-stream-checks signoff-175-stream-run \
+        signoff-rev3-checks signoff-rev3-stream-run
 
 signoff-release-checks:
 	$(MAKE) -j1 $(RELEASE_CHECKS) $(REV2_CHECKS) $(LP_CHECKS)
@@ -97,6 +100,7 @@ signoff-release-runs:
 
 signoff-175-stream-checks:
 	$(MAKE) -j1 signoff-175-checks G175_SOURCES= G175_FOOTPRINT=
+	$(MAKE) -j1 signoff-rev3-checks
 
 signoff-175-stream-run:
 	$(MAKE) -j1 signoff-175-run G175_SOURCES= G175_FOOTPRINT=
@@ -113,6 +117,18 @@ signoff-lp: lp-layout lp-gds lp-route-check lp-route-check-fault lp-views lp-sca
 	signoff run $(LP_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) lp-loop-check
 	$(MAKE) fill-timing-rev2 lp-fill-timing
+
+# Release 2.1, the metal ECO on release 2.0's routed layout, after the
+# grade's layout and checks
+REV3_CHECKS = rev3-map-fault rev3-layout rev3-gds rev3-route-check rev3-route-check-fault rev3-check-floorplan \
+              rev3-check-floorplan-cases rev3-layer-check rev3-layer-check-fault rev3-equivalence rev3-scan-sim \
+              rev3-scan-lengths-fault rev3-xcheck rev3-unit-benches rev3-views
+
+signoff-rev3-checks: $(REV3_CHECKS)
+
+signoff-rev3-stream-run:
+	signoff run $(REV3_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) -j1 rev3-loop-check rev3-fill-timing
 
 # Scan shift through every chain of the ECO's layout
 rev2-scan-sim: $(REV2_PNR_DIR)/final.def
@@ -132,6 +148,14 @@ picture-rev2: $(REV2_PNR_DIR)/final.def
 	QT_QPA_PLATFORM=offscreen DEF=$(REV2_PNR_DIR)/final.def ADDED=$(REV2_PNR_DIR)/added_cells.txt \
 	  PATCH=$(REV2_PATCH) PICTURE=runs/layout_rev2.png \
 	  openroad -exit scripts/eco_picture.tcl > $(BUILD)/picture_rev2.log 2>&1
+
+# Release 2.1 with the used spares marked and only the ECO's nets drawn,
+# and a zoom from the register decode to the delivery registers
+picture-rev3: $(REV3_PNR_DIR)/final.def
+	QT_QPA_PLATFORM=offscreen DEF=$(REV3_PNR_DIR)/final.def USED=$(REV3_PNR_DIR)/used_spares.txt \
+	  CHANGED=$(REV3_PNR_DIR)/changed_nets.txt ZOOM_AREA="950 0 1950 740" PICTURE=runs/layout_rev3.png \
+	  FLOW_SETTINGS=$(G175_SETTINGS) openroad -exit scripts/rev3_picture.tcl > $(REV3_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(REV3_DIR)/picture.log; exit 1; }
 
 # Release 1.2 with the resized cells marked
 picture-lp: $(LP_PNR_DIR)/final.def

@@ -199,6 +199,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--wires", required=True, help="estimated wire length of each changed net")
     parser.add_argument("--exclude", help="spares that the router found without pin access, one a line")
+    parser.add_argument("--fanout-limit", type=int, default=8, help="most loads of a tapped net")
     args = parser.parse_args()
 
     sys.setrecursionlimit(10000)
@@ -398,17 +399,26 @@ def main():
                 queue.append((output, out_flipped))
         return found
 
+    # A tap may not take a net past the cells' fanout limit, counting the
+    # loads that earlier taps of this change gave it.
+    added_loads = defaultdict(int)
+
     def tap_net(name, reader):
         base = net_by_name[taps[name]]
         if SPARE.match(chosen.get(reader, "")) is None:
             return base
-        candidates = copies(base) | {base}
+        candidates = [net for net in copies(base) | {base}
+                      if len(layout.loads.get(net, [])) + added_loads[net] < args.fanout_limit]
+        if not candidates:
+            sys.exit(f"eco_spares: every copy of tap {name} has {args.fanout_limit} loads already")
         place = where.centre(chosen[reader])
 
         def nearest(net):
             points = where.pin_points(net)
             return min((distance(point, place) for point in points), default=math.inf)
-        return min(sorted(candidates, key=lambda net: layout.names.get(net, "")), key=nearest)
+        net = min(sorted(candidates, key=lambda net: layout.names.get(net, "")), key=nearest)
+        added_loads[net] += 1
+        return net
 
     # Connections, checked by simulation of the patched layout netlist
     connections = []
