@@ -22,7 +22,7 @@ BANDS       = 12
 # ---------------------------------------------------------------------------
 
 ID_VALUE          = 0x504E5301
-ID_VALUES         = {1: 0x504E5301, 2: 0x504E5302}
+ID_VALUES         = {1: 0x504E5301, 2: 0x504E5302, 3: 0x504E5303}
 
 ADDR_ID           = 0x000
 ADDR_PARAMS       = 0x004
@@ -43,8 +43,10 @@ MISSING_TLAST     = 1 << 1
 TUSER_MISPLACED   = 1 << 2
 BEATS_DROPPED     = 1 << 3
 SHORT_SWATH       = 1 << 4
+DEFECT_SEEN       = 1 << 5
 FLUSH_BUSY        = 1 << 8
 STICKY_BITS       = 0x1F
+STICKY_BITS_REV3  = 0x3F
 
 RESET_CEILING     = 0xFFFFF
 RESET_FACTOR      = 0x50
@@ -321,6 +323,8 @@ class Segmenter:
             self.defects = 0
         if result.flag:
             self.defects = min(self.defects + 1, COUNT_LIMIT)
+            if self.revision >= 3:
+                self.status |= DEFECT_SEEN
 
     def _defects_word(self):
         return self.swath_number << 24 | self.defects
@@ -387,7 +391,8 @@ class Segmenter:
             if data & CONTROL_FLUSH:
                 self.flush()
         elif name == "status":
-            self.status &= ~(data & STICKY_BITS)
+            sticky = STICKY_BITS_REV3 if self.revision >= 3 else STICKY_BITS
+            self.status &= ~(data & sticky)
         elif name == "codebook":
             for j in range(4):
                 self.codebook[class_id, 4 * word + j] = data >> 8 * j & 0x3F

@@ -55,7 +55,7 @@ def test_identity_by_revision():
     assert model.Segmenter().register(model.ADDR_ID) == 0x504E5301
     assert model.Segmenter(revision=2).register(model.ADDR_ID) == 0x504E5302
     with pytest.raises(ValueError, match="revision"):
-        model.Segmenter(revision=3)
+        model.Segmenter(revision=4)
 
 
 def test_revision_1_has_no_counts():
