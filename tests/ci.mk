@@ -3,12 +3,12 @@
 # ===========================================================================
 
 # make ci runs its steps in streams, each a make of its own with its own log
-# in build/ci. The streams run in three lanes at four threads each, one
+# in build/ci. The streams run in four lanes at four threads each, one
 # after another within a lane. A stream runs once the streams that it needs
 # have passed, and is skipped otherwise. ci fails unless every stream
 # passes.
 CI_DIR     = $(BUILD)/ci
-CI_JOBS    = 3
+CI_JOBS    = 4
 CI_THREADS = 4
 
 .PHONY: ci ci-streams
@@ -63,6 +63,17 @@ CI_GOALS_grade             = g175-place g175-check-floorplan g175-check-floorpla
 CI_GOALS_grade-equivalence = g175-equivalence
 CI_GOALS_grade-early       = g175-early
 
+# Revision 3: its copy, synthesis, source checks, unit benches and reset
+# check, then the metal ECO on the grade's routed layout with its map,
+# route and spare checks, and the equivalence of its netlist
+CI_GOALS_rev3-sources     = rev3-src
+CI_GOALS_rev3-synthesis   = rev3-synth
+CI_GOALS_rev3-bench       = rev3-bench-signoff
+CI_GOALS_rev3-benches     = rev3-unit-benches rev3-xcheck
+CI_GOALS_rev3-layout      = rev3-map-fault rev3-layout rev3-route-check rev3-route-check-fault rev3-check-floorplan \
+                            rev3-check-floorplan-cases
+CI_GOALS_rev3-equivalence = rev3-equivalence
+
 # Sign-off's source checks of both copies, the model's tests, the unit
 # benches and the reset checks
 CI_GOALS_release-bench = bench-signoff
@@ -74,12 +85,14 @@ CI_GOALS_benches       = model-test unit-benches xcheck xcheck-fault check-floor
 # ---------------------------------------------------------------------------
 
 # The first lane holds the layout chain, which is the longest. The others
-# are balanced on the stream times of a measured run.
+# are balanced on the stream times of a measured run, and the fourth holds
+# revision 3, whose layout waits for the grade's.
 CI_LANE_1 = rev2-sources floorplan release-layout rev2-layout lp-layout lp-equivalence
 CI_LANE_2 = rev2-synthesis grade benches grade-early
 CI_LANE_3 = release-bench rev2-bench rev2-checks release-checks loop-check grade-equivalence lp-route-checks
+CI_LANE_4 = rev3-sources rev3-synthesis rev3-bench rev3-benches rev3-layout rev3-equivalence
 
-CI_STREAMS = $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
+CI_STREAMS = $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3) $(CI_LANE_4)
 
 # Each stream of a lane follows the one before it
 ci_lane = $(if $(word 2,$(1)),$(eval ci-$(word 2,$(1)): ci-$(word 1,$(1)))$(call ci_lane,$(wordlist 2,$(words $(1)),$(1))))
@@ -87,6 +100,7 @@ ci_lane = $(if $(word 2,$(1)),$(eval ci-$(word 2,$(1)): ci-$(word 1,$(1)))$(call
 $(call ci_lane,$(CI_LANE_1))
 $(call ci_lane,$(CI_LANE_2))
 $(call ci_lane,$(CI_LANE_3))
+$(call ci_lane,$(CI_LANE_4))
 
 # Streams that must have passed first
 CI_NEEDS_rev2-synthesis    = rev2-sources
@@ -103,6 +117,12 @@ CI_NEEDS_grade-equivalence = grade
 CI_NEEDS_grade-early       = grade lp-layout
 CI_NEEDS_rev2-bench        = rev2-sources
 CI_NEEDS_benches           = rev2-sources
+CI_NEEDS_rev3-sources      = rev2-sources
+CI_NEEDS_rev3-synthesis    = rev3-sources
+CI_NEEDS_rev3-bench        = rev3-sources
+CI_NEEDS_rev3-benches      = rev3-sources
+CI_NEEDS_rev3-layout       = grade rev3-synthesis
+CI_NEEDS_rev3-equivalence  = rev3-layout
 
 $(foreach stream,$(CI_STREAMS),$(eval ci-$(stream): $(addprefix ci-,$(CI_NEEDS_$(stream)))))
 
@@ -126,6 +146,12 @@ CI_MADE_grade-equivalence = g175-eco
 CI_MADE_grade-early       = $(CI_MADE_grade) $(LP_PNR_DIR)/final.odb
 CI_MADE_rev2-bench        = $(REV2_DIR)/src.done
 CI_MADE_benches           = $(REV2_DIR)/src.done
+CI_MADE_rev3-sources      = $(REV2_DIR)/src.done
+CI_MADE_rev3-synthesis    = $(REV2_DIR)/src.done $(REV3_DIR)/src.done
+CI_MADE_rev3-bench        = $(CI_MADE_rev3-synthesis)
+CI_MADE_rev3-benches      = $(CI_MADE_rev3-synthesis)
+CI_MADE_rev3-layout       = $(CI_MADE_rev3-synthesis) $(REV3_SYNTH_NETLIST)
+CI_MADE_rev3-equivalence  = $(CI_MADE_rev3-layout) $(REV3_PNR_DIR)/final.odb $(REV3_PNR_DIR)/final.v
 
 .PHONY: $(addprefix ci-,$(CI_STREAMS))
 
