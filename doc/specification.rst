@@ -1211,7 +1211,9 @@ patched layout netlist is simulated against revision 3's synthesized
 netlist before any edit is made, and the map stops on a difference.
 
 The spares serve as below. The MUX2 spare gives the two-input functions
-that the group lacks.
+that the group lacks, and the XOR2 spare gives the OR of two signals that
+are never 1 together, such as two decodes of one address, which the map's
+simulation confirms for every input of the cone.
 
 .. table:: Spare functions
 
@@ -1222,6 +1224,7 @@ that the group lacks.
    Inverter    ``sg13g2_inv_1``      input moved off the tie net
    OR2         ``sg13g2_mux2_1``     inputs on S and A0, A1 kept on the high tie
    AND2        ``sg13g2_mux2_1``     inputs on S and A1, A0 moved to the low tie
+   OR2         ``sg13g2_xor2_1``     both inputs moved off the tie net, where they are never 1 together
    Register    ``sg13g2_sdfrbpq_1``  D and RESET_B rewired, CLK, SCE, SCD and Q's net kept
    ==========  ====================  ======================================================
 
@@ -1243,7 +1246,10 @@ and every free spare's still tied.
 The timing of the new paths is estimated before routing on release 2.0's
 sign-off parasitics at slow, with the changed nets as lumped wire
 capacitance from their half-perimeter length, plain and with the fill's
-10%.
+10%. The estimate also gives the worst path through the driver of each
+tapped net, since a tap slows the paths that the net carried before. A
+signal whose driver is weak is tapped from a buffered copy near the
+spare, which the gate list names by a pin on it.
 
 11.3 Targets
 ------------

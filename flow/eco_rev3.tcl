@@ -181,6 +181,31 @@ if {$eco_step eq "estimate"} {
     puts $stream [format "%-45s %8.3f ns  %s -> %s" $pin [get_property $path slack] \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
+
+  # A tap loads its net's driver, which slows the paths that ran through
+  # it before the change as well: the worst path through each tapped
+  # net's driver, old or new.
+  set tapped {}
+  foreach line [patch_lines] {
+    lassign $line cell pin kind name
+    if {$kind eq "existing" && [string match spare_* $cell] && ![regexp {^spare_\d+_\d+_(low|high)$} $name]} {
+      lappend tapped $name
+    }
+  }
+  puts $stream "# setup at slow through the driver of each tapped net, $variant"
+  foreach name [lsort -unique $tapped] {
+    set net [get_nets $name]
+    set driver {}
+    foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+      lappend driver $pin
+    }
+    if {[llength $driver] != 1} { error "eco: tapped net $name has [llength $driver] driving pins" }
+    set paths [find_timing_paths -through $driver -path_delay max -corner slow]
+    if {![llength $paths]} { error "eco: no timed path through [get_full_name $driver]" }
+    set path [lindex $paths 0]
+    puts $stream [format "%-45s %8.3f ns  %s -> %s" [get_full_name $driver] [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
   close $stream
 }
 

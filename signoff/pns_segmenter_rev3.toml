@@ -115,8 +115,8 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min    = 26
-max    = 26
+min    = 25
+max    = 25
 
 # Power on the sustained workload, and of the tree cells and clock gates
 [[goal]]

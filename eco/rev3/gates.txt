@@ -7,7 +7,11 @@
 # another net that carries the same signal through buffers, where one of
 # its pins lies nearer to the spare that reads it.
 tap  status_0_read  u_control_regs/_137_              # STATUS read and bit 0, into own_rdata[0]
-tap  id_read        u_control_regs/_145_              # ID read, into own_rdata[9]
+# The ID read decode _145_ comes from a NOR2_1 whose only load is a buffer
+# beside it, far from own_rdata; a tap there hung about 70 fF on it and
+# cost every ID bit's read path 0.92 ns at slow. Its buffered copy beside
+# the ID bits' registers is tapped instead.
+tap  id_read        pin:u_control_regs/load_slew42598/X  # ID read, into the ID bits of own_rdata
 tap  status_read    u_control_regs/_136_              # STATUS read
 tap  status_write   u_control_regs/_148_              # STATUS write
 tap  write_bit_5    pin:u_control_regs/cfg_wdata[5]$_DFFE_PP_/Q
@@ -26,7 +30,9 @@ gate  seen_or_set    or2    defect_seen    set
 gate  set            nor2   undelivered    defect_n
 gate  defect_n       inv    defect
 gate  read_bit_5     and2   status_read    defect_seen
-gate  id_bit_0       or2    status_0_read  id_read
+# A STATUS read and an ID read never come together, so an XOR2 gives their
+# OR; the map's simulation of the cone confirms it for every input.
+gate  id_bit_0       xor2   status_0_read  id_read
 
 # DEFECT_SEEN is on a spare scan flop above, whose data input and reset
 # are rewired while its clock and scan connections stay. A clear
