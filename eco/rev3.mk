@@ -264,7 +264,7 @@ REV3_LEF_FAULT   = $(REV3_HANDOFF_DIR)/footprint_fault
 
 rev3-views: $(REV3_PNR_DIR)/final.gds
 	$(G175_MAKE) views views-check views-check-fault VIEW_LAYOUT=$(REV3_PNR_DIR) VIEW_DIR=$(REV3_VIEW_DIR) \
-	  HANDOFF_DIR=$(REV3_HANDOFF_DIR)
+	  HANDOFF_DIR=$(REV3_HANDOFF_DIR) VIEW_DATABASE_INPUTS=flow/eco_rev3.tcl
 	$(MAKE) rev3-footprint rev3-footprint-fault
 
 # The abstract must have release 2.0's pins, outline and keep-out opening.

@@ -318,6 +318,10 @@ if {$eco_step eq "finish"} {
   read_lef $cell_lef
   read_lef $sram_lef
   read_def $eco_dir/3_spliced.def
+  # The platform's layer and via resistances go into the database before it
+  # is written, as in the grade's own stages: a database read from DEF holds
+  # the LEF's via resistances otherwise, which the views' extraction reads
+  source $platform/setRC.tcl
   set block [ord::get_db_block]
   check_placement
   check_antennas -report_file $eco_dir/reports/4_finish.antenna.rpt

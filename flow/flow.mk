@@ -145,12 +145,14 @@ views: $(addprefix $(VIEW_BASE),.gds .lef .v _slow.lib _fast.lib _slow.spef _typ
 $(PNR_DIR)/final.odb $(PNR_DIR)/final.v: $(PNR_DIR)/8_eco.odb ;
 
 # Content stamps of the views: the layout's DEF, netlist and GDS, the
-# constraints and the scripts. A view is written again when they change.
+# constraints and the scripts, and VIEW_DATABASE_INPUTS, the script that
+# writes a database read back from DEF with its resistances. A view is
+# written again when they change.
 VIEW_STAMP = $(VIEW_WORK)/views.sha
 
 $(VIEW_STAMP): $(VIEW_LAYOUT)/final.odb $(VIEW_LAYOUT)/final.gds FORCE
 	$(call stamp,$(VIEW_LAYOUT)/final.def $(VIEW_LAYOUT)/final.v $(VIEW_LAYOUT)/final.gds $(SDC_FUNC) $(SDC_SHIFT) \
-	  flow/views.tcl flow/abstract.tcl)
+	  flow/views.tcl flow/abstract.tcl $(VIEW_DATABASE_INPUTS))
 
 $(VIEW_BASE).gds: $(VIEW_STAMP)
 	@mkdir -p $(@D)
