@@ -61,3 +61,18 @@ pns_segmenter-rev2-lp,setup_slack_ns,0.341456
 pns_segmenter-rev2-lp,synth_cells,67832
 pns_segmenter-rev2-lp,timed_endpoints,51942
 pns_segmenter-rev2-lp,wire_length_um,4.02108e+06
+pns_segmenter-rev3,bench_latency_cycles,21
+pns_segmenter-rev3,bench_pixels_per_kcycle,1000
+pns_segmenter-rev3,cell_area_um2,1.38642e+06
+pns_segmenter-rev3,core_area_um2,2.80772e+06
+pns_segmenter-rev3,die_area_um2,2.88305e+06
+pns_segmenter-rev3,excepted_endpoints,412
+pns_segmenter-rev3,exceptions,6
+pns_segmenter-rev3,hold_slack_ns,0.115431
+pns_segmenter-rev3,multicycles,3
+pns_segmenter-rev3,period_ns,5.714
+pns_segmenter-rev3,power_mw,78.6791
+pns_segmenter-rev3,setup_slack_ns,0.144492
+pns_segmenter-rev3,synth_cells,70032
+pns_segmenter-rev3,timed_endpoints,52310
+pns_segmenter-rev3,wire_length_um,4.0895e+06
