@@ -13,7 +13,8 @@ The plan was read against the requirements before design work by readers
 who had no part in it, a second reading added cases C1 and C2, and the
 reading of the clock-tree change added K1 to K4, the reading of the
 revision 2 change added E1 to E5, the reading of the power recovery
-added P1 to P5, and the reading of the 175 MHz grade added S1 to S5. Each row
+added P1 to P5, the reading of the 175 MHz grade added S1 to S5, and the
+reading of the metal-only change of revision 3 added M1 to M5. Each row
 gives the failing case, its severity, the fix taken into the specification,
 the testbench run or flow run that covers it, and the result on the frozen
 RTL. Bench results are from the sign-off command's bench check, whose runs
@@ -205,6 +206,36 @@ all pass.
      - Each FIFO gate copy drives at most eight registers through one gate buffer, hung at the middles' level, with the enable net's fan-out and the fill in its budget.
      - sign-off setup; the class tables of the grade's layout, plain and with fill (``runs/13_grade_175_classes.rst``)
      - pass: 231 enable endpoints, worst +0.143 ns plain and +0.057 ns with fill at slow, none failing; the path is the grade's worst setup path at sign-off, +0.145 ns (run 13)
+   * - M1
+     - A goal of 0 on every frozen figure fails every run: the ID change alone reroutes at least four nets.
+     - medium
+     - Cells added, removed, resized and moved are bounded at 0; ``nets_rerouted`` is bounded at both ends by the number of nets in the ECO's list.
+     - sign-off run of ``pns_segmenter-rev3`` (frozen check and goals); the ECO's route check
+     - pass: 0 cells added, removed, resized and moved, 25 nets rerouted against 25 listed; the route check finds exactly the listed nets rerouted (run 15)
+   * - M2
+     - DEFECT_SEEN joined at the response register reads 1 while the count word of the same request still holds the old count.
+     - medium
+     - The bit enters the core's own read word (``own_rdata``), the stage of the counts (specification, section 11.1).
+     - bench run ``defect_seen``: deliveries at A - 3 to A + 3 around a read's AR handshake with STATUS and DEFECTS read at the same request, and the scoreboard on every STATUS read; its fault ``joined_late``; equivalence of the ECO's routed netlist with the RTL
+     - pass: the bench check, the unit scripts and the ten top-level faults (``joined_late`` fails at the read with a defect at A + 1); equivalence exit 0 (run 15)
+   * - M3
+     - Revision 3 patched onto revision 2's copy would fail equivalence if release 2.0 had used its reserve patch.
+     - low
+     - The base is release 2.0's own source set, which is revision 2's patched copy, as release 2.0 closed without the reserve patch.
+     - equivalence of the ECO's routed netlist with revision 3's patched RTL, and of release 2.0's with its own
+     - pass: both exit 0 (run 15)
+   * - M4
+     - Routing the changed nets on Metal1 breaks the rule that keeps Metal1 for the rails.
+     - low
+     - Metal2 to Metal5, Metal1 only for pin access.
+     - floorplan check's layer item on the ECO's layout, the layer comparison of the GDS, sign-off DRC
+     - pass: signals on Metal2 to Metal5, no wire on Metal1; Metal1 differs from release 2.0 only by the Via1 landing shapes at the pins, with no area of difference; DRC passes (run 15)
+   * - M5
+     - The set taken from the count's enable misses defects while DEFECTS is saturated.
+     - low
+     - The set is ``delivery_valid``, ``delivery_ready`` and ``delivery_defect`` all high.
+     - unit bench ``defect_seen_tb.sv``: 2\ :sup:`24` defects in one swath, then a clear and one defect with DEFECTS at 0xFFFFFF; its fault ``set_from_enable``
+     - pass: bit 5 set after the saturated swath, and the fault fails the step (run 15)
 
 2 Minor findings
 ================

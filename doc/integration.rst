@@ -311,3 +311,100 @@ the tree cells and clock gates take 18.48 mW (run 13, sign-off). With the
 chip's fill modelled as in section 7, setup keeps +0.018 ns at slow, hold
 +0.118 ns at fast, the clock slew stays at 0.184 ns and the ``clk`` spread
 at 0.149 ns, within the 0.158 ns of the grade's budget (run 13).
+
+9 Release 2.1
+=============
+
+Release 2.1 is revision 3 (ID 0x504E5303) made on release 2.0's routed
+database by rewiring eight of its spare cells, with every cell, the base
+layers, the outline, the ports, the pins, the keep-out square and the
+TopMetal1 straps as in release 2.0 (specification, section 11). ``make
+rev3-views`` writes its hand-off views into ``build/rev3/pnr/views/`` by
+the rules of section 1 with the grade's constraints, beside release
+2.0's in ``build/g175/pnr/views/``, and checks them, the chip-level trial
+of the abstract included. The figures below are from run 15.
+
+9.1 Register change
+-------------------
+
+STATUS bit 5, DEFECT_SEEN, is set by every delivered result with the
+defect flag and cleared by writing 1 to it, with its outcomes at resets
+and where requests meet in the interface description (section 2.2).
+Software may read DEFECTS and LAST_DEFECTS only when it is set, since a
+STATUS read sees exactly the deliveries that a DEFECTS read at the same
+request counts. The ID reads 0x504E5303. Nothing else of the register
+map, the stream ports or the timing of a read changes: the bit enters the
+read at the stage of the counts, and a read still takes the cycles of
+release 2.0.
+
+9.2 Footprint and masks
+-----------------------
+
+The GDS differs from release 2.0's only on Metal1 to Metal5 and Via1 to
+Via4; on Metal1 only by the Via1 landing shapes at the rewired pins.
+``make rev3-footprint`` finds the abstract's pins, obstructions and
+keep-out opening equal to release 2.0's, and sign-off's frozen check
+finds 0 changes to the base layers, ports, pins, pin order, outline and
+TopMetal1. A chip that holds release 2.0 takes release 2.1 in the same
+slot, and its masks below Metal1 are release 2.0's.
+
+9.3 Used spares
+---------------
+
+.. table:: Spares used by release 2.1
+
+   ====================  ==========================  ===================================================
+   Spare                 Use                         Connection
+   ====================  ==========================  ===================================================
+   ``spare_1_7_flop``    DEFECT_SEEN register        D and RESET_B rewired; clock and scan chain 9 kept
+   ``spare_1_6_mux2``    next state of DEFECT_SEEN   S, A0 and A1 rewired
+   ``spare_1_6_nand2``   clear of bit 5              both inputs rewired
+   ``spare_2_7_mux2``    OR2, held or set            S and A0 rewired, A1 on the high tie
+   ``spare_1_7_nor2``    defect delivered            both inputs rewired
+   ``spare_2_7_inv``     inverted defect flag        input rewired
+   ``spare_0_7_mux2``    AND2, STATUS bit 5 read     S and A1 rewired, A0 on the low tie
+   ``spare_1_7_xor2``    ID bit 0, OR of two reads   both inputs rewired
+   ====================  ==========================  ===================================================
+
+``doc/spares_rev3.rst`` lists all 531 spares with the used ones marked;
+523 stay free on their tie nets for later changes, among them 58 scan
+flops. ``spare_1_7_mux2`` has no pin that the router can reach past
+release 2.0's wiring, so it serves no change in metal alone.
+
+9.4 Timing views
+----------------
+
+The netlist, the parasitics and the timing models are release 2.1's and
+replace release 2.0's; the constraints are the grade's, unchanged. The
+new logic sits on register paths inside the macro, so the port timing
+stays as in section 8.3: the views check reads the same least slacks
+within 1 ps (+0.277 ns on ``m_axis_tready`` and +0.362 ns on ``rst_n``
+at slow, +1.585 and +0.118 ns at fast), and the models' clock insertion
+is release 2.0's (1.473 and 1.472 ns at slow, 0.626 and 0.627 ns at
+fast). The mean register arrivals of ``clk`` and ``axil_clk`` in
+sign-off's extraction are within 0.1 ps of release 2.0's at slow and
+fast (1.605 and 0.728 ns for ``clk``, 1.498 and 0.641 ns for
+``axil_clk``), so the chip's balance of section 8.2 holds. The chains
+keep their order and lengths (714 or 715 flops on ``clk``, 95 on
+``axil_clk``): the DEFECT_SEEN flop is the spare flop that chain 9
+already held, and it now captures DEFECT_SEEN in place of a constant 0.
+Power on the sustained workload is 78.68 mW, of which the tree cells and
+clock gates take 18.47 mW.
+
+9.5 Which Liberty the figures rest on
+-------------------------------------
+
+Sign-off's figures of release 2.1, the timing with fill, the loop check,
+the clock arrivals and the views' models are on the platform's copy of
+the kit's cell Liberty, the one that the sign-off command reads, and the
+kit's SRAM Liberty. ``make kit-timing`` times the same layout on the
+kit's own cell Liberty, a later revision with other tables, and finds
+the classes that fail there on release 2.0 failing alike on release 2.1,
+all setup in the functional mode at slow: paths between ``clk``
+registers outside the named classes (-0.139 ns plain, -0.227 ns with
+fill), the class-noise loop from another register (-0.105 ns with fill)
+and ``m_axis_tready`` to the output FIFO's gates (-0.026 ns with fill),
+listed in ``tb/pending``; no endpoint of the change fails there
+(``runs/15_release_2_1_kit_timing.rst``). A chip that signs off on the
+kit's later Liberty must take these into account; the fix, if one is
+needed, is later work.

@@ -182,7 +182,10 @@ In the development build of release 2.1 (run 15), the four unit scripts
 of ``make rev3-unit-benches`` together took 273 s, most of it the 16.8
 million cycles of the saturation step in each of the six runs of
 ``defect_seen.sh``, and ``make rev3-bench-faults`` took 506 s at four
-builds at a time; every fault failed its run. After
+builds at a time; every fault failed its run. In the same build the
+sign-off command's mutants check left two survivors, the two of revision
+2's bench that no port can tell apart (``tb/README.rst``), numbered 3 and
+109 on revision 3's copy. After
 a change of the model or of the generator, the case files are written
 into a patched copy and the patch is made again from it:
 
