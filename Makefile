@@ -71,9 +71,10 @@ SIGNOFF_ARGS ?=
 # Release 1.0's floorplan and revision 2's sources come first, because both
 # streams read them. Then the releases' layouts and checks run beside the
 # grade's, which release 2.1's ECO and checks follow. The sign-off runs
-# come next in three streams: releases 1.0.1 to 1.2 one after another, the
-# grade, and release 2.1, whose clock arrivals are then compared with the
-# grade's. Each stream is a serial make of its own.
+# come next in two streams: releases 1.0.1 to 1.2 one after another, and
+# the grade followed by release 2.1, whose clock arrivals are then
+# compared with the grade's. Three sign-off runs side by side outgrow the
+# memory of a 48 GB machine. Each stream is a serial make of its own.
 RELEASE_CHECKS = gds views views-check views-check-fault checks check-floorplan check-route equivalence \
                  equivalence-copy-fault
 REV2_CHECKS    = rev2-layout rev2-gds rev2-route-check rev2-route-check-fault rev2-views rev2-unit-benches \
@@ -83,11 +84,11 @@ LP_CHECKS      = lp-layout lp-gds lp-route-check lp-route-check-fault lp-views l
 signoff:
 	$(MAKE) -j1 $(PNR_DIR)/1_floorplan.odb $(REV2_DIR)/src.done
 	$(MAKE) -j2 signoff-release-checks signoff-175-stream-checks
-	$(MAKE) -j3 signoff-release-runs signoff-175-stream-run signoff-rev3-stream-run
+	$(MAKE) -j2 signoff-release-runs signoff-grade-runs
 	$(MAKE) -j1 rev3-clock-compare rev3-clock-compare-fault
 
 .PHONY: signoff-release-checks signoff-release-runs signoff-175-stream-checks signoff-175-stream-run \
-        signoff-rev3-checks signoff-rev3-stream-run
+        signoff-rev3-checks signoff-rev3-stream-run signoff-grade-runs
 
 signoff-release-checks:
 	$(MAKE) -j1 $(RELEASE_CHECKS) $(REV2_CHECKS) $(LP_CHECKS)
@@ -104,6 +105,10 @@ signoff-175-stream-checks:
 
 signoff-175-stream-run:
 	$(MAKE) -j1 signoff-175-run G175_SOURCES= G175_FOOTPRINT=
+
+signoff-grade-runs:
+	$(MAKE) -j1 signoff-175-stream-run
+	$(MAKE) -j1 signoff-rev3-stream-run
 
 # Revision 2, the ECO on release 1.0's routed layout, after the release
 signoff-rev2: rev2-layout rev2-gds rev2-route-check rev2-route-check-fault rev2-views rev2-unit-benches rev2-xcheck \
