@@ -182,6 +182,26 @@ no unrouted net and no antenna violation (``eco: 0 router DRC markers,
    Views                            ``VIEWS PASS`` at slow and fast, the chip-level trial and both fault cases; ``FOOTPRINT PASS`` against release 2.0's abstract, and its fault case (a moved ``clk`` pin) fails
    ===============================  ===================================================================================================
 
+The first views of map 4 gave the Liberty models 0.089 ns more ``clk``
+insertion than release 2.0's at slow (1.562 against 1.473 ns) and 0.082
+ns at fast, although sign-off's arrivals were equal. The views'
+extraction reads the final database, which the ECO's finish step had
+written from the spliced DEF before the platform's layer and via
+resistances were set, so its vias kept the LEF's 20 ohm a cut against 2:
+the clock nets' resistance in the views' slow SPEF was 1,138 kohm in all
+against release 2.0's 246 kohm, with the same capacitance. Release
+2.0's own DEF, read back the same way, gives one clock leaf net compared
+the same higher resistance (39.99 against 3.99 ohm from the driver to the
+first node). Commit
+0d78d63 sets the resistances before the database is written and stamps
+release 2.1's views with the ECO script; the views were written again
+from the same DEF, and their clock nets' resistance, clock insertion and
+port slacks are now release 2.0's (the port slacks within 1 ps). The
+ECO scripts of releases 1.1 and 1.2 write their final databases the
+same way, so their released views have the same fault by reading the
+scripts; they were not rebuilt or measured, and ``tb/pending`` lists
+them.
+
 5 Sign-off
 ==========
 
