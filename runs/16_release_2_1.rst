@@ -111,5 +111,9 @@ finds all 34 layers of the two equal.
 6 CI
 ====
 
-CI of the released commit is the landing check's; the last local runs
+``.ci/run`` ran with an empty ``HOME`` on a clean clone of commit
+264772c, which adds only this record and the README to the released
+commit's files, with no other run of the project on the machine, and
+passed with all 23 streams in 929 s (15.5 minutes, 06:54:46 to 07:10:15),
+against the limit of 60 minutes and the aim of 30. The earlier local runs
 are in run 15, section 9.
