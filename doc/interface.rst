@@ -59,7 +59,8 @@ count from the mean clock arrival at the registers.
 
 Addresses are byte addresses of 32-bit registers; the two low address bits
 are ignored. Classes from ``CLASSES`` to 31 and addresses not listed read 0
-and ignore writes. Every access is answered OKAY unless a core reset catches
+and ignore writes. Bits outside a register's fields read 0, and writes to
+them are ignored. Every access is answered OKAY unless a core reset catches
 it (section 4).
 
 Revision 2 adds the two defect count registers and raises the ID. Release
@@ -97,6 +98,14 @@ registers of all three.
    5    DEFECT_SEEN      revision 3: a result with the defect flag was delivered (section 2.2)
    8    FLUSH_BUSY       a FLUSH is in progress (read-only)
    ===  ===============  ================================================
+
+Bits 0 to 4 are set two core cycles after the edge at which the beat that
+causes them is accepted. For a held TUSER beat or an internal beat
+(specification, section 2.9), that edge is the one at which an accepted beat
+at its place would have been. TUSER_MISPLACED is set by the acceptance of
+the TUSER beat itself, before it is held, and SHORT_SWATH by the first beat
+of the next swath or of a FLUSH's past-end beats. The bits enter a read as
+DEFECT_SEEN does (section 2.2).
 
 .. table:: Reset values
 
@@ -180,25 +189,28 @@ The slave handles one access at a time. When a write (AW and W both valid)
 and a read are offered together, the write goes first. The slave raises
 AWREADY and WREADY together, or ARREADY, one ``axil_clk`` cycle after it
 sees the valid signals, and only when no access is outstanding and the core
-has finished the previous request. Each accepted access becomes one request
-in one core cycle, and the response (B or R) is sent after the core has
-carried it out. An access takes about five ``axil_clk`` cycles.
+has finished the previous request (which it has by the time that request's
+response is accepted). Each accepted access becomes one request in one core
+cycle, and the response (B or R) is sent after the core has carried it out.
+As in section 2.1, the slave raises the request at the ``axil_clk`` edge of
+the AW and W or the AR handshake (edge A), and the core takes it at A + 1.
+An access takes about five ``axil_clk`` cycles.
 
 A clear or CLEAR_ALL takes effect after the update of the pixel that
 reached the tracker two core cycles earlier and before the update of every
-later pixel.
+later pixel. A VARIANCE clear takes effect at A + 2 and CLEAR_ALL at A + 3.
 
 .. table:: Outcomes where requests meet
 
-   ======================================================  ======================================================================================================================================================================
+   ======================================================  ==========================================================================================================================================================================================================================================================================
    Case                                                    Outcome
-   ======================================================  ======================================================================================================================================================================
+   ======================================================  ==========================================================================================================================================================================================================================================================================
    configuration write with pixels in flight               takes effect in one core cycle before BVALID; every beat accepted after BVALID sees the new value, results of beats in flight see old or new (free)
    codebook entry written word by word with pixels moving  pixels between the words see a mixed entry; each word is atomic
    variance read against a same-class update               returns the variance after every update of an earlier core cycle; which in-flight pixel is included is free
    variance clear against a same-class pixel               the clear is atomic: each update of that class falls wholly before it (erased) or after it (starting from 0); the variance used by every result agrees with that order
    CLEAR_ALL                                               as a clear of every class in one core cycle
-   FLUSH against input                                     a beat may still be accepted in the cycle of the request and belongs to the flushed stream; ``s_axis_tready`` is then low until the flush ends, and the stream restarts at the next TUSER
+   FLUSH against input                                     beats accepted up to A + 3 belong to the flushed stream, which is the stream open after the beat accepted at A + 2 (with none open, the FLUSH only clears the flush state). No beat is accepted from A + 4 until the flush ends, and the stream restarts at the next TUSER
    STATUS clear against a new event in the same cycle      the bit stays set
    count read against deliveries (revision 2)              includes exactly the deliveries up to the ``axil_clk`` edge of the AR handshake, that edge included (section 2.1)
    count read against a result with TUSER (revision 2)     a TUSER delivery up to the AR handshake edge is seen whole (new swath number and count in DEFECTS, the old ones in LAST_DEFECTS), a later one not at all
@@ -209,7 +221,7 @@ later pixel.
    DEFECT_SEEN clear against a new defect (revision 3)     a defect delivered in the core cycle in which the clear takes effect leaves bit 5 set
    defect delivered with DEFECTS saturated (revision 3)    sets bit 5, although the count stays at 0xFFFFFF
    FLUSH or CLEAR_ALL against DEFECT_SEEN (revision 3)     bit 5 is unchanged; defects among the results that a FLUSH delivers set it
-   ======================================================  ======================================================================================================================================================================
+   ======================================================  ==========================================================================================================================================================================================================================================================================
 
 4 Accesses caught by a reset
 ============================

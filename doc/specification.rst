@@ -233,11 +233,12 @@ early TLAST does (without a status bit), and then injects 1,539 *past-end*
 beats, which end the last swath and trigger the results of its last three
 lines and three columns. It then waits until every result has left
 ``m_axis``, and drops input beats until the next TUSER beat. A FLUSH with no
-open stream only clears the flush state. A swath ended by FLUSH is checked
-for SHORT_SWATH as well, and the line that FLUSH completes counts as one of
-its lines. A write of CONTROL with both bits set clears every variance
-first, so the results of the flush start from 0. FLUSH_BUSY reads 1 from the
-request until the wait ends. A FLUSH while FLUSH_BUSY is 1 is ignored.
+open stream only clears the flush state, and FLUSH_BUSY stays 0. A swath
+ended by FLUSH is checked for SHORT_SWATH as well, and the line that FLUSH
+completes counts as one of its lines. A write of CONTROL with both bits set
+clears every variance first, so the results of the flush start from 0.
+FLUSH_BUSY reads 1 from the request until the wait ends. A FLUSH while
+FLUSH_BUSY is 1 is ignored.
 
 3 Timing of the data path
 =========================
@@ -252,8 +253,15 @@ when the output FIFO is empty. The FIFO and the credit counter that limits
 take a credit, and a credit returns when its result is accepted at
 ``m_axis``. A credit therefore stays out for at least ``P + 1`` cycles, and
 ``D >= P + 2`` keeps one result per cycle flowing with both ports ready.
-The latency divides as below; an internal beat counts from the cycle in
-which an accepted beat at its place would have been accepted.
+A credit returned by a delivery at edge ``E`` lets ``s_axis`` accept a beat
+from ``E + 2``. An internal beat counts from the cycle in which an accepted
+beat at its place would have been accepted. Internal and past-end beats
+follow one a core cycle while credits last. The first beat of a fill counts
+from the edge after the beat that starts it, and the first of a FLUSH from
+A + 4, the request edge A being that of the interface description (section
+3), or two edges after the last accepted beat if that is later. A fill still
+running then is completed first, and the FLUSH's beats follow it without a
+gap. The latency divides as below.
 
 .. list-table:: Latency by section
    :header-rows: 1
@@ -268,15 +276,17 @@ which an accepted beat at its place would have been accepted.
    * - noise tracker, defect flag, output FIFO
      - 6
 
-``s_axis_tready`` is registered, so it reflects credits and realignment one
-cycle late; every path from the ports passes through a register first.
+Every path from the ports passes through a register first, and
+``s_axis_tready`` is registered. It falls at the edge that accepts a beat
+that starts a fill (early TLAST, misplaced TUSER), so no beat is accepted
+until the fill has ended.
 
 .. table:: Latency and depth
 
    ===============  ==========================
    Figure           Value
    ===============  ==========================
-   ``P`` (cycles)   set by the RTL, at most 30
+   ``P`` (cycles)   21
    ``D`` (entries)  32
    ===============  ==========================
 
@@ -311,7 +321,9 @@ queued after they are read.
 Each reset is released through a two-flop synchronizer on its own clock.
 Flops whose outputs the other domain samples are cleared synchronously, by
 a copy of their own domain's reset whose assertion also passes through two
-flops of that clock, so they change only on their own clock's edges.
+flops of that clock, so they change only on their own clock's edges. The
+file list also holds ``bit_sync``, a two-flop synchronizer of one level with
+an asynchronous reset to ``RESET_VALUE``, which no revision instantiates.
 
 A core reset (``rst_n``) clears the whole data path, the configuration,
 the variances and the status to their reset values. It discards every
@@ -320,8 +332,8 @@ been triggered. While the core is in
 reset ``s_axis_tready`` and ``m_axis_tvalid`` are low and the AXI4-Lite
 slave accepts no address or data. An AXI4-Lite reset (``axil_rst_n``)
 returns the slave to idle; the core keeps running and keeps its
-configuration. The outcomes of accesses caught by either reset are given in
-the interface description.
+configuration, variances, STATUS bits and counts. The outcomes of accesses
+caught by either reset are given in the interface description.
 
 .. table:: Minimum reset lengths
 
