@@ -57,6 +57,40 @@ def read_gates(path):
     return taps, gates, flops, sinks, order
 
 
+def read_taken(paths):
+    """Spares that earlier changes use, from their lists of used spares"""
+    taken = set()
+    for path in paths or []:
+        for line in open(path):
+            words = line.split("#", 1)[0].split()
+            if words:
+                taken.add(words[0])
+    return taken
+
+
+def rename_registers(new, old):
+    """A register that the change gave another flop type keeps its place in
+    the layout, but synthesis names it by the new type after the $. It
+    takes the old name where the part before the $ matches one old
+    register alone."""
+    old_by_base = defaultdict(list)
+    for name in old.cells:
+        if old.is_sequential(name):
+            old_by_base[name.split("$")[0]].append(name)
+    renamed = {}
+    for name in sorted(new.cells):
+        if not new.is_sequential(name) or name in old.cells:
+            continue
+        matches = old_by_base.get(name.split("$")[0], [])
+        if len(matches) == 1 and matches[0] not in new.cells:
+            renamed[name] = matches[0]
+    for name, old_name in renamed.items():
+        new.cells[old_name] = new.cells.pop(name)
+    if renamed:
+        new.finish()
+    return renamed
+
+
 def read_places(path):
     """Lower-left corner of every component in microns, and its master"""
     places = {}
@@ -200,6 +234,8 @@ def main():
     parser.add_argument("--wires", required=True, help="estimated wire length of each changed net")
     parser.add_argument("--exclude", help="spares that the router found without pin access, one a line")
     parser.add_argument("--fanout-limit", type=int, default=8, help="most loads of a tapped net")
+    parser.add_argument("--prefix", default="rev3", help="start of the new nets' names")
+    parser.add_argument("--taken", nargs="*", help="lists of spares that earlier changes use")
     args = parser.parse_args()
 
     sys.setrecursionlimit(10000)
@@ -217,6 +253,7 @@ def main():
             return Flat(Parser(stream.read()).modules(), args.top, directions)
 
     old, new, layout = flat_of(args.old), flat_of(args.new), flat_of(args.layout)
+    retyped = rename_registers(new, old)
     old_values, new_values = Values(old, functions), Values(new, functions)
     report = []
 
@@ -250,6 +287,21 @@ def main():
         report.append(f"  changed register  {name} pins {' '.join(pins)}")
     for name in removed:
         report.append(f"  removed register  {name}")
+    for name, old_name in retyped.items():
+        report.append(f"  register {old_name} is {name} in the new netlist")
+
+    # Output ports whose function the change alters
+    changed_ports = []
+    for port, (net, direction) in sorted(new.ports.items()):
+        if direction != "output" or port not in old.ports:
+            continue
+        old_net = old.ports[port][0]
+        if new_values.of(net) != old_values.of(old_net) or (
+                leaf_keys(new_values, net) != leaf_keys(old_values, old_net)
+                and not compare(new, net, old, old_net, functions)[0]):
+            changed_ports.append(port)
+    for port in changed_ports:
+        report.append(f"  changed output    {port}")
 
     def support_names(values, flat, net):
         leaves = values.support(net, 64)
@@ -280,7 +332,11 @@ def main():
             sys.exit(f"eco_spares: tap {name}: no net {net_name} in {args.layout}")
     registers = {flop[3] for flop in flops}
     expected = set(added) | set(changed)
-    listed = registers | {sink[0] for sink in sinks}
+    for cell, pin, signal in sinks:
+        if cell not in layout.cells:
+            sys.exit(f"eco_spares: sink {cell} is no cell of {args.layout}")
+    # Sinks on gates feed registers or ports, whose cones are compared below
+    listed = registers | {sink[0] for sink in sinks if layout.is_sequential(sink[0])}
     if expected != listed:
         sys.exit(f"eco_spares: the gate list changes {sorted(listed)}, the netlists {sorted(expected)}")
 
@@ -343,6 +399,14 @@ def main():
 
     chosen = {}
     used = set()
+    taken = read_taken(args.taken)
+    for cell in sorted(taken):
+        if not SPARE.match(cell) or cell not in places:
+            sys.exit(f"eco_spares: an earlier change's list names {cell}, which is no spare of the layout")
+    if taken:
+        report.append("")
+        report.append(f"Spares that earlier changes use: {len(taken)}")
+    used |= taken
     if args.exclude:
         for line in open(args.exclude):
             words = line.split("#", 1)[0].split()
@@ -425,7 +489,7 @@ def main():
     new_nets = {}
     for name, definition in signals.items():
         if definition[0] != "tap":
-            new_nets[name] = f"rev3_{name}"
+            new_nets[name] = f"{args.prefix}_{name}"
 
     def source(item, reader):
         if signals[item][0] == "tap":
@@ -454,7 +518,7 @@ def main():
         if flop_outputs[name] is None:
             sys.exit(f"eco_spares: spare flop {cell} has no output net")
     for register, pin, signal in sinks:
-        connections.append((register, pin, "new", new_nets[signal]))
+        connections.append((register, pin) + source(signal, register))
 
     # A flop's output keeps its scan chain net, which gains the loads.
     def resolve(kind, value):
@@ -502,6 +566,14 @@ def main():
             methods[(register, pin)] = (equal, method)
             if not equal:
                 failures.append(f"{cell} {pin} differs from {register} {pin} of the new netlist")
+    for port in changed_ports:
+        if port not in layout.ports:
+            failures.append(f"no output port {port} in the layout netlist")
+            continue
+        equal, method = compare(new, new.ports[port][0], layout, layout.ports[port][0], functions, renamed)
+        methods[(f"port {port}", "")] = (equal, method)
+        if not equal:
+            failures.append(f"output {port} differs from the new netlist's")
     report.append("")
     report.append("Check of the patched layout netlist against the new netlist, by simulation")
     for (register, pin), (equal, method) in sorted(methods.items()):
@@ -538,7 +610,7 @@ def main():
     report.append(f"  {'total':40s} {total:8.1f} um")
 
     with open(args.patch, "w") as stream:
-        stream.write("# generated by scripts/eco_spares.py from eco/rev3/gates.txt\n")
+        stream.write(f"# generated by scripts/eco_spares.py from {args.gates}\n")
         for cell, pin, kind, value in connections:
             stream.write(f"{{{layout_name(cell)}}} {pin} {kind} {{{layout_name(value)}}}\n")
     with open(args.wires, "w") as stream:

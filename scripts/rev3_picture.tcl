@@ -1,5 +1,5 @@
 # ===========================================================================
-# rev3_picture.tcl : release 2.1 with used spares and ECO nets
+# rev3_picture.tcl : metal ECO release with used spares and ECO nets
 # ===========================================================================
 
 source flow/settings.tcl
@@ -44,6 +44,20 @@ foreach line [split [read $stream] \n] {
 }
 close $stream
 
+# Spares that an earlier ECO took are drawn with the kept cells
+set taken [dict create]
+if {[info exists ::env(TAKEN)]} {
+  set stream [open $::env(TAKEN)]
+  foreach line [split [read $stream] \n] {
+    if {$line ne "" && [string index $line 0] ne "#"} {
+      dict set taken [lindex [split $line \t] 0] 1
+    }
+  }
+  close $stream
+}
+set eco_name  [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "revision 3"}]
+set base_name [expr {[info exists ::env(BASE_NAME)] ? $::env(BASE_NAME) : "release 2.0"}]
+
 set counts [dict create used 0 free 0 kept 0 sram 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -53,7 +67,7 @@ foreach inst [$block getInsts] {
     set group sram
   } elseif {[dict exists $used $name]} {
     set group used
-  } elseif {[regexp {^spare_\d+_\d+_} $name]} {
+  } elseif {[regexp {^spare_\d+_\d+_} $name] && ![dict exists $taken $name]} {
     set group free
   } else {
     set group kept
@@ -86,7 +100,7 @@ lassign $die_area die_left die_bottom die_right die_top
 set margin 20.0
 
 proc save_picture {path area width font_size legend} {
-  global colour_of counts nets
+  global colour_of counts nets eco_name base_name
   lassign $area left bottom right top
   set pixel_size [expr {($right - $left) / $width}]
   set pitch [expr {1.9 * $font_size * $pixel_size}]
@@ -99,12 +113,12 @@ proc save_picture {path area width font_size legend} {
   }
   set y [expr {$bottom - $pitch}]
   add_label -position [list $left $y] -anchor "left center" -size $font_size \
-    -color [dict get $colour_of used] "\u25a0 spares used by revision 3 ([dict get $counts used])"
+    -color [dict get $colour_of used] "\u25a0 spares used by $eco_name ([dict get $counts used])"
   add_label -position [list [expr {$left + ($right - $left) / 2}] $y] -anchor "left center" -size $font_size \
     -color [dict get $colour_of free] "\u25a0 free spares ([dict get $counts free])"
   set y [expr {$y - $pitch}]
   add_label -position [list $left $y] -anchor "left center" -size $font_size \
-    -color [dict get $colour_of kept] "\u25a0 release 2.0 cells"
+    -color [dict get $colour_of kept] "\u25a0 $base_name cells"
   add_label -position [list [expr {$left + ($right - $left) / 2}] $y] -anchor "left center" -size $font_size \
     -color white "\u2500 nets of the ECO ($nets), the only wiring drawn"
   set y [expr {$y - $pitch}]
