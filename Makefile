@@ -7,7 +7,7 @@ BUILD    := build
 THREADS  ?= 8
 PYTHON   ?= python3
 
-.PHONY: all ci picture picture-rev2 picture-rev3 table-rev2 model-test cases bench-signoff unit-benches early signoff signoff-rev2 signoff-lp rev2-scan-sim picture-lp clean
+.PHONY: all ci picture picture-rev2 picture-rev3 picture-rev4 table-rev2 model-test cases bench-signoff unit-benches early signoff signoff-rev2 signoff-lp rev2-scan-sim picture-lp clean
 
 all: place
 
@@ -34,6 +34,9 @@ all: place
 
 # Revision 3: metal-only ECO on release 2.0
 -include eco/rev3.mk
+
+# Revision 4: metal-only ECO on release 2.1
+-include eco/rev4.mk
 
 # Continuous integration, in streams side by side
 -include tests/ci.mk
@@ -64,17 +67,18 @@ early: $(BUILD)/pnr/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/4_place.def -j $(THREADS)
 
 # Full sign-off from a clean checkout: layouts to GDS, views, own checks
-# and the sign-off runs of releases 1.0.1, 1.1, 1.2, 2.0 and 2.1. After a
-# change that moves the main figures: make signoff SIGNOFF_ARGS=--record
+# and the sign-off runs of releases 1.0.1, 1.1, 1.2, 2.0, 2.1 and 2.2.
+# After a change that moves the main figures: make signoff SIGNOFF_ARGS=--record
 SIGNOFF_ARGS ?=
 
 # Release 1.0's floorplan and revision 2's sources come first, because both
 # streams read them. Then the releases' layouts and checks run beside the
-# grade's, which release 2.1's ECO and checks follow. The sign-off runs
-# come next in two streams: releases 1.0.1 to 1.2 one after another, and
-# the grade followed by release 2.1, whose clock arrivals are then
-# compared with the grade's. Three sign-off runs side by side outgrow the
-# memory of a 48 GB machine. Each stream is a serial make of its own.
+# grade's, which the ECOs and checks of releases 2.1 and 2.2 follow. The
+# sign-off runs come next in two streams: releases 1.0.1 to 1.2 one after
+# another, and the grade followed by releases 2.1 and 2.2, whose clock
+# arrivals are then compared with those of the release before each. Three
+# sign-off runs side by side outgrow the memory of a 48 GB machine. Each
+# stream is a serial make of its own.
 RELEASE_CHECKS = gds views views-check views-check-fault checks check-floorplan check-route equivalence \
                  equivalence-copy-fault
 REV2_CHECKS    = rev2-layout rev2-gds rev2-route-check rev2-route-check-fault rev2-views rev2-unit-benches \
@@ -85,10 +89,10 @@ signoff:
 	$(MAKE) -j1 $(PNR_DIR)/1_floorplan.odb $(REV2_DIR)/src.done
 	$(MAKE) -j2 signoff-release-checks signoff-175-stream-checks
 	$(MAKE) -j2 signoff-release-runs signoff-grade-runs
-	$(MAKE) -j1 rev3-clock-compare rev3-clock-compare-fault
+	$(MAKE) -j1 rev3-clock-compare rev3-clock-compare-fault rev4-clock-compare rev4-clock-compare-fault
 
 .PHONY: signoff-release-checks signoff-release-runs signoff-175-stream-checks signoff-175-stream-run \
-        signoff-rev3-checks signoff-rev3-stream-run signoff-grade-runs
+        signoff-rev3-checks signoff-rev3-stream-run signoff-rev4-checks signoff-rev4-stream-run signoff-grade-runs
 
 signoff-release-checks:
 	$(MAKE) -j1 $(RELEASE_CHECKS) $(REV2_CHECKS) $(LP_CHECKS)
@@ -102,6 +106,7 @@ signoff-release-runs:
 signoff-175-stream-checks:
 	$(MAKE) -j1 signoff-175-checks G175_SOURCES= G175_FOOTPRINT=
 	$(MAKE) -j1 signoff-rev3-checks
+	$(MAKE) -j1 signoff-rev4-checks
 
 signoff-175-stream-run:
 	$(MAKE) -j1 signoff-175-run G175_SOURCES= G175_FOOTPRINT=
@@ -109,6 +114,7 @@ signoff-175-stream-run:
 signoff-grade-runs:
 	$(MAKE) -j1 signoff-175-stream-run
 	$(MAKE) -j1 signoff-rev3-stream-run
+	$(MAKE) -j1 signoff-rev4-stream-run
 
 # Revision 2, the ECO on release 1.0's routed layout, after the release
 signoff-rev2: rev2-layout rev2-gds rev2-route-check rev2-route-check-fault rev2-views rev2-unit-benches rev2-xcheck \
@@ -134,6 +140,18 @@ signoff-rev3-checks: $(REV3_CHECKS)
 signoff-rev3-stream-run:
 	signoff run $(REV3_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) -j1 rev3-loop-check rev3-fill-timing
+
+# Release 2.2, the metal ECO on release 2.1's routed layout, after release
+# 2.1's layout and checks
+REV4_CHECKS = rev4-map-fault rev4-layout rev4-gds rev4-route-check rev4-route-check-fault rev4-check-floorplan \
+              rev4-check-floorplan-cases rev4-layer-check rev4-layer-check-fault rev4-equivalence rev4-scan-sim \
+              rev4-scan-lengths-fault rev4-xcheck rev4-unit-benches rev4-bench-fault rev4-views
+
+signoff-rev4-checks: $(REV4_CHECKS)
+
+signoff-rev4-stream-run:
+	signoff run $(REV4_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) -j1 rev4-loop-check rev4-fill-timing
 
 # Scan shift through every chain of the ECO's layout
 rev2-scan-sim: $(REV2_PNR_DIR)/final.def
