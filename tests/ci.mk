@@ -74,6 +74,15 @@ CI_GOALS_rev3-layout      = rev3-map-fault rev3-layout rev3-route-check rev3-rou
                             rev3-check-floorplan-cases
 CI_GOALS_rev3-equivalence = rev3-equivalence
 
+# Revision 4 as revision 3, on revision 3's routed layout
+CI_GOALS_rev4-sources     = rev4-src
+CI_GOALS_rev4-synthesis   = rev4-synth
+CI_GOALS_rev4-bench       = rev4-bench-signoff
+CI_GOALS_rev4-benches     = rev4-unit-benches rev4-xcheck rev4-bench-fault
+CI_GOALS_rev4-layout      = rev4-map-fault rev4-layout rev4-route-check rev4-route-check-fault rev4-check-floorplan \
+                            rev4-check-floorplan-cases
+CI_GOALS_rev4-equivalence = rev4-equivalence
+
 # Sign-off's source checks of both copies, the model's tests, the unit
 # benches and the reset checks
 CI_GOALS_release-bench = bench-signoff
@@ -85,12 +94,15 @@ CI_GOALS_benches       = model-test unit-benches xcheck xcheck-fault check-floor
 # ---------------------------------------------------------------------------
 
 # The first lane holds the layout chain, which is the longest. The others
-# are balanced on the stream times of a measured run, and the fourth holds
-# revision 3, whose layout waits for the grade's.
+# are balanced on the stream times of a measured run. The fourth holds
+# revision 3, whose layout waits for the grade's, and revision 4's layout,
+# which waits for revision 3's. Revision 4's sources and benches close the
+# second.
 CI_LANE_1 = rev2-sources floorplan release-layout rev2-layout lp-layout lp-equivalence
-CI_LANE_2 = rev2-synthesis grade benches grade-early
+CI_LANE_2 = rev2-synthesis grade benches grade-early rev4-sources rev4-synthesis rev4-bench rev4-benches
 CI_LANE_3 = release-bench rev2-bench rev2-checks release-checks loop-check grade-equivalence lp-route-checks
-CI_LANE_4 = rev3-sources rev3-synthesis rev3-bench rev3-benches rev3-layout rev3-equivalence
+CI_LANE_4 = rev3-sources rev3-synthesis rev3-bench rev3-benches rev3-layout rev3-equivalence rev4-layout \
+            rev4-equivalence
 
 CI_STREAMS = $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3) $(CI_LANE_4)
 
@@ -123,6 +135,12 @@ CI_NEEDS_rev3-bench        = rev3-sources
 CI_NEEDS_rev3-benches      = rev3-sources
 CI_NEEDS_rev3-layout       = grade rev3-synthesis
 CI_NEEDS_rev3-equivalence  = rev3-layout
+CI_NEEDS_rev4-sources      = rev3-sources
+CI_NEEDS_rev4-synthesis    = rev4-sources
+CI_NEEDS_rev4-bench        = rev4-sources
+CI_NEEDS_rev4-benches      = rev4-sources
+CI_NEEDS_rev4-layout       = rev3-layout rev4-synthesis
+CI_NEEDS_rev4-equivalence  = rev4-layout
 
 $(foreach stream,$(CI_STREAMS),$(eval ci-$(stream): $(addprefix ci-,$(CI_NEEDS_$(stream)))))
 
@@ -152,6 +170,13 @@ CI_MADE_rev3-bench        = $(CI_MADE_rev3-synthesis)
 CI_MADE_rev3-benches      = $(CI_MADE_rev3-synthesis)
 CI_MADE_rev3-layout       = $(CI_MADE_rev3-synthesis) $(REV3_SYNTH_NETLIST)
 CI_MADE_rev3-equivalence  = $(CI_MADE_rev3-layout) $(REV3_PNR_DIR)/final.odb $(REV3_PNR_DIR)/final.v
+CI_MADE_rev4-sources      = $(CI_MADE_rev3-synthesis)
+CI_MADE_rev4-synthesis    = $(CI_MADE_rev3-synthesis) $(REV4_DIR)/src.done
+CI_MADE_rev4-bench        = $(CI_MADE_rev4-synthesis)
+CI_MADE_rev4-benches      = $(CI_MADE_rev4-synthesis)
+CI_MADE_rev4-layout       = $(CI_MADE_rev4-synthesis) $(REV4_SYNTH_NETLIST) $(REV3_SYNTH_NETLIST) \
+                            $(REV3_PNR_DIR)/final.odb $(REV3_PNR_DIR)/final.def $(REV3_PNR_DIR)/final.v
+CI_MADE_rev4-equivalence  = $(CI_MADE_rev4-layout) $(REV4_PNR_DIR)/final.odb $(REV4_PNR_DIR)/final.v
 
 .PHONY: $(addprefix ci-,$(CI_STREAMS))
 
