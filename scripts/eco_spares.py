@@ -406,7 +406,6 @@ def main():
     if taken:
         report.append("")
         report.append(f"Spares that earlier changes use: {len(taken)}")
-    used |= taken
     if args.exclude:
         for line in open(args.exclude):
             words = line.split("#", 1)[0].split()
@@ -417,6 +416,7 @@ def main():
         if used:
             report.append("")
             report.append(f"Spares left out for want of pin access: {', '.join(sorted(used))}")
+    used |= taken
     for name in order:
         definition = signals[name]
         kind = "flop" if definition[0] == "flop" else FUNCTIONS[definition[1]][0]
