@@ -13,8 +13,10 @@ The plan was read against the requirements before design work by readers
 who had no part in it, a second reading added cases C1 and C2, and the
 reading of the clock-tree change added K1 to K4, the reading of the
 revision 2 change added E1 to E5, the reading of the power recovery
-added P1 to P5, the reading of the 175 MHz grade added S1 to S5, and the
-reading of the metal-only change of revision 3 added M1 to M5. Each row
+added P1 to P5, the reading of the 175 MHz grade added S1 to S5, the
+reading of the metal-only change of revision 3 added M1 to M5, and the
+reading of revision 4's change of the slave at a core reset added H1 to
+H8. Each row
 gives the failing case, its severity, the fix taken into the specification,
 the testbench run or flow run that covers it, and the result on the frozen
 RTL. Bench results are from the sign-off command's bench check, whose runs
@@ -236,6 +238,54 @@ all pass.
      - The set is ``delivery_valid``, ``delivery_ready`` and ``delivery_defect`` all high.
      - unit bench ``defect_seen_tb.sv``: 2\ :sup:`24` defects in one swath, then a clear and one defect with DEFECTS at 0xFFFFFF; its fault ``set_from_enable``
      - pass: bit 5 set after the saturated swath, and the fault fails the step (run 15)
+   * - H1
+     - With the grade's clocks and 3.0 ns between the macro's outputs and the master, ``rst_n`` falling 2.0 or 0.5 ns before the edge that ends a ready cycle drops AWREADY, WREADY and ARREADY between edges; the master takes a STATUS write or ID read as handed over, the slave never records it, and the port hangs (revisions 1 to 3).
+     - high
+     - No asynchronous clear of the ready flags, the port ready and ``request_valid`` by the core reset; the ports show the flags; an access handed over at that edge is answered SLVERR (specification, section 12.1).
+     - bench run ``resets`` (its reset handshake cases, both seeds) and check of the handshake outputs' edges in every run; ``make rev4-bench-fault`` on revision 3's RTL; equivalence of the ECO's routed netlist
+     - pass on revision 4; revision 3 fails with AWREADY falling between edges and, with that check off, with the write unanswered after 300 cycles (run 17)
+   * - H2
+     - Port ready flops beside the flags, each capturing a next state that the asynchronous core reset view changes, can settle differently when ``rst_n`` falls within their setup time, which is the hang of H1 again.
+     - medium
+     - AWREADY and WREADY are ``write_ready``, and ARREADY ``read_ready``, each gated by the AXI4-Lite reset view; the port flops drive only their scan chain.
+     - map simulation of the patched netlist, equivalence, sign-off port budgets
+     - pass: the three outputs equal to revision 4's netlist for every input combination; equivalence exit 0 (run 17)
+   * - H3
+     - An access handed over at the edge that ends a ready cycle open at the assertion is accepted while the core is in reset, up to one ``axil_clk`` period after ``rst_n`` falls.
+     - medium
+     - Unavoidable without dropping ready between edges; the slave, which is not in reset, takes it only to answer SLVERR with read data 0, and no request of it reaches the core (specification, sections 4 and 12.1).
+     - bench run ``resets``: handed-over accesses answered SLVERR with read data 0, registers at their reset values after the reset
+     - pass (run 17)
+   * - H4
+     - With ``rst_n`` inside the flags' setup time before edge E0, a ready may still rise at E0 and the request of the access handed over at E1 ends at E3, more than three periods after the assertion.
+     - low
+     - The bound is three ``axil_clk`` periods plus the flags' setup time (about 34.5 ns at 175 MHz and 37.7 ns at 160 MHz), inside the 50 ns minimum; the interface row allows that ready and its SLVERR.
+     - reasoning; bench run ``resets`` with ``rst_n`` 0.5 ns before the edge
+     - pass (run 17)
+   * - H5
+     - A flag whose next state the asynchronous view changes within its setup time can go metastable and be read differently by the port gate and by the slave.
+     - low
+     - The flag is one register, the only one that samples the view as data, with the rest of the period to settle before its readers; the crossing's written reason says so.
+     - sign-off crossings check; worst setup slack of the flags' paths at slow
+     - pass; the flags' paths keep at least +3.0 ns at slow with fill before routing (run 17)
+   * - H6
+     - Two rows of the reset table disagree: a response not yet presented at the assertion is SLVERR, yet one presented at the first two edges may be OKAY.
+     - low
+     - The SLVERR row covers responses not yet presented at the second edge after the assertion.
+     - testbench scoreboard of run ``resets``
+     - pass (run 17)
+   * - H7
+     - The minor rule that every ``s_axil_*`` output leaves an ``axil_clk`` register no longer holds for the ready outputs, which pass a spare gate with a longer path to the pins.
+     - low
+     - The rule allows one gate with the AXI4-Lite reset view; the port paths are estimated before routing and judged by sign-off's port budgets.
+     - ``make rev4-estimate``; sign-off port budgets; the views check
+     - pass: +2.7 ns estimated with fill; the views give 2.649 ns late clock-to-output for ARREADY at slow against 1.958 ns in release 2.1, within the 6.8 ns budget (run 17)
+   * - H8
+     - Under an AXI4-Lite reset the ports drop ready at once while the flags follow the synchronous clear, so master and slave need not agree at the first two edges.
+     - low
+     - The agreement is claimed for the core reset only; a write still offered at the first two edges of an AXI4-Lite reset may be carried out, as the reset table states.
+     - bench run ``resets`` (AXI4-Lite reset swept over every cycle of a write)
+     - pass (run 17)
 
 2 Minor findings
 ================
@@ -244,12 +294,12 @@ The minor findings were fixed in the plan and are covered as listed.
 
 .. table:: Minor findings
 
-   ==========================================================  ===========================================================
-   Finding                                                     Covered by
-   ==========================================================  ===========================================================
-   REN low on every write; A_BM tied high                      RTL assertion on read and write enables; bench bit-exact compare
-   FLUSH ending on an even column read in consecutive cycles   RTL read-spacing assertion, across internal beats
-   every ``s_axil_*`` output from an ``axil_clk`` register      sign-off port budgets
-   turned SRAMs' Metal4 supply pins parallel to Metal5 straps  sign-off grid and IR drop
-   the 3% drop is the block's whole budget                     sign-off IR drop at 3%
-   ==========================================================  ===========================================================
+   =======================================================================================================================================  ================================================================
+   Finding                                                                                                                                  Covered by
+   =======================================================================================================================================  ================================================================
+   REN low on every write; A_BM tied high                                                                                                   RTL assertion on read and write enables; bench bit-exact compare
+   FLUSH ending on an even column read in consecutive cycles                                                                                RTL read-spacing assertion, across internal beats
+   every ``s_axil_*`` output from an ``axil_clk`` register, in revision 4 the ready outputs through one gate with the AXI4-Lite reset view  sign-off port budgets
+   turned SRAMs' Metal4 supply pins parallel to Metal5 straps                                                                               sign-off grid and IR drop
+   the 3% drop is the block's whole budget                                                                                                  sign-off IR drop at 3%
+   =======================================================================================================================================  ================================================================

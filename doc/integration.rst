@@ -138,6 +138,20 @@ reset alone; the interface description gives the outcome of accesses
 caught by a reset. In ``test_mode`` the reset ports drive the internal
 resets directly.
 
+Releases 1.0.1 to 2.1 (revisions 1 to 3) have a fault at a core reset
+alone. When ``rst_n`` is asserted inside a ready cycle of the AXI4-Lite
+port, AWREADY, WREADY and ARREADY fall at once, between ``axil_clk``
+edges. A master that sees the port's outputs late takes an access as
+handed over at the edge that ends the cycle although the slave has not
+recorded it, and waits for a response that never comes. With the grade's
+clocks and 3.0 ns of delay between the macro's outputs and the master's
+flops, ``rst_n`` falling 2.0 or 0.5 ns before that edge hangs a write of
+STATUS and a read of ID, and the port stays hung until ``axil_rst_n`` is
+asserted. A chip that holds one of these releases must not assert
+``rst_n`` while an AXI4-Lite access may be under way, or must assert
+``axil_rst_n`` with it. Release 2.2 (revision 4) corrects the fault
+(section 10).
+
 5 Test
 ======
 
@@ -408,3 +422,73 @@ listed in ``tb/pending``; no endpoint of the change fails there
 (``runs/15_release_2_1_kit_timing.rst``). A chip that signs off on the
 kit's later Liberty must take these into account; the fix, if one is
 needed, is later work.
+
+10 Release 2.2
+==============
+
+Release 2.2 is revision 4 made on release 2.1's routed database by
+rewiring four of its spare cells, with every cell, the base layers, the
+outline, the ports, the pins, the keep-out square and the TopMetal1 straps
+as in releases 2.0 and 2.1 (specification, section 12). The register map
+and the ID (0x504E5303) are revision 3's. ``make rev4-views`` writes its
+hand-off views into ``build/rev4/pnr/views/`` by the rules of section 1
+with the grade's constraints and checks them, the chip-level trial of the
+abstract included. The figures below are from run 17.
+
+10.1 Reset behaviour
+--------------------
+
+A core reset alone no longer changes AWREADY, WREADY, ARREADY, BVALID or
+RVALID between ``axil_clk`` edges. A ready cycle already open when
+``rst_n`` is asserted ends at its next edge, and an access handed over
+there is answered SLVERR with read data 0 (interface description, section
+4). The restriction of section 4 on asserting ``rst_n`` during an
+AXI4-Lite access does not apply to this release. The AXI4-Lite reset acts
+as before.
+
+10.2 Footprint and masks
+------------------------
+
+The GDS differs from release 2.1's only on Metal1 to Metal5 and Via1 to
+Via4, and ``make rev4-footprint`` finds the abstract's pins, obstructions
+and keep-out opening equal to release 2.1's. A chip that holds release 2.0
+or 2.1 takes release 2.2 in the same slot, and its masks below Metal1 are
+release 2.0's.
+
+10.3 Used spares
+----------------
+
+The table below lists the spares that release 2.2 uses, beside the eight
+of release 2.1.
+
+.. table:: Spares used by release 2.2
+
+   ===================  =======================================  ==============================================
+   Spare                Use                                      Connection
+   ===================  =======================================  ==============================================
+   ``spare_0_6_mux2``   AND2, AWREADY and WREADY                 S and A1 rewired, A0 on the low tie
+   ``spare_0_6_nand2``  NAND2 of ``read_ready`` and reset view   both inputs rewired
+   ``spare_0_6_inv``    ARREADY                                  input rewired
+   ``spare_0_5_nand2``  ready flags' clear with the core view    both inputs rewired
+   ===================  =======================================  ==============================================
+
+The two port flops of revision 3 and their reset synchronizer stay in
+place and on their scan chain, which they alone drive now. 519 spares
+stay free for later changes, among them 58 scan flops.
+
+10.4 Timing views
+-----------------
+
+The netlist, the parasitics and the timing models are release 2.2's and
+replace release 2.1's; the constraints are the grade's, unchanged. The
+ready outputs leave the macro later than in release 2.1: ARREADY's late
+clock-to-output is 2.649 ns at slow against 1.958 ns, and AWREADY's and
+WREADY's 2.730 and 2.838 ns against 1.959 and 2.099 ns, within the
+6.8 ns output budget with at least 2.920 ns of slack. The models' clock
+insertion is 1.473 ns for both clocks at slow (release 2.1: 1.473 and
+1.472 ns) and 0.626 and 0.627 ns at fast, as in release 2.1. The mean
+register arrivals in sign-off's extraction are release 2.1's within 0.5
+ps (1.605 and 0.728 ns for ``clk``, 1.499 and 0.641 ns for ``axil_clk``
+at slow and fast), so the chip's balance of section 8.2 holds, and the
+chains keep their order and lengths. Power on the sustained workload is
+78.68 mW, of which the tree cells and clock gates take 18.47 mW.

@@ -226,14 +226,20 @@ later pixel. A VARIANCE clear takes effect at A + 2 and CLEAR_ALL at A + 3.
 4 Accesses caught by a reset
 ============================
 
+In revision 4, AWREADY, WREADY, ARREADY, BVALID and RVALID change only at
+rising ``axil_clk`` edges and when ``axil_rst_n`` is asserted, so a core
+reset never changes them between edges. The table below gives the outcome
+of each case.
+
 .. table:: Reset outcomes
 
-   ============================================  ==================================================================================================================================================
+   ============================================  ============================================================================================================================================================================================================================================================================================================================================================================
    Case                                          Outcome
-   ============================================  ==================================================================================================================================================
-   core reset during an access                   a response not yet presented when ``rst_n`` is asserted is answered SLVERR with read data 0, and the reset erases the access's effect, if any
+   ============================================  ============================================================================================================================================================================================================================================================================================================================================================================
+   core reset during an access                   a response not yet presented at the second ``axil_clk`` edge after ``rst_n`` is asserted is answered SLVERR with read data 0, and the reset erases the access's effect, if any
+   core reset inside a ready cycle               revision 4: the ready signals stay high to the edge that ends the cycle, and an access handed over at that edge is answered SLVERR with read data 0; in revisions 1 to 3 they fall as soon as ``rst_n`` is asserted, and a master that samples them later than the slave's own flags can take an access as handed over that is never answered (integration notes, section 4)
    response at the first two ``axil_clk`` edges  a response presented at the first or second ``axil_clk`` edge after ``rst_n`` is asserted may be OKAY with undefined read data, because the slave sees the core reset through two flops
-   access offered while the core is in reset     not accepted until the core's reset has been released for two ``axil_clk`` edges
+   access offered while the core is in reset     not accepted: no ready rises at an ``axil_clk`` edge that ``rst_n``'s assertion precedes by the ready flags' setup time or more, until the core's reset has been released for two ``axil_clk`` edges; at an edge closer to the assertion a ready may still rise, and the access handed over at the next edge is answered SLVERR
    AXI4-Lite reset during an access              ready, BVALID and RVALID fall as soon as ``axil_rst_n`` is asserted and the access gets no response; a write whose AW and W handshake completed is done whole or not at all
    master valid signals in an AXI4-Lite reset    the master drives its valid signals low while ``axil_rst_n`` is low, as AXI requires; a write still offered at the first two edges of the reset may be carried out whole
    access in the first cycle after a reset ends  accepted and carried out normally once the ready signals rise
@@ -244,4 +250,4 @@ later pixel. A VARIANCE clear takes effect at A + 2 and CLEAR_ALL at A + 3.
    AXI4-Lite reset and DEFECT_SEEN (revision 3)  kept, and still set by deliveries during the AXI4-Lite reset
    both resets together (revision 3)             as the core reset: DEFECT_SEEN, DEFECTS and LAST_DEFECTS are 0 once both resets are released
    STATUS read in the first cycle after a reset  accepted once the ready signals rise; after a core reset bit 5 reads 0 until a defect is delivered, after an AXI4-Lite reset alone it reads as if there had been no reset
-   ============================================  ==================================================================================================================================================
+   ============================================  ============================================================================================================================================================================================================================================================================================================================================================================

@@ -328,12 +328,15 @@ an asynchronous reset to ``RESET_VALUE``, which no revision instantiates.
 A core reset (``rst_n``) clears the whole data path, the configuration,
 the variances and the status to their reset values. It discards every
 result not yet accepted at ``m_axis`` and every pixel whose result has not
-been triggered. While the core is in
-reset ``s_axis_tready`` and ``m_axis_tvalid`` are low and the AXI4-Lite
-slave accepts no address or data. An AXI4-Lite reset (``axil_rst_n``)
-returns the slave to idle; the core keeps running and keeps its
-configuration, variances, STATUS bits and counts. The outcomes of accesses
-caught by either reset are given in the interface description.
+been triggered. While the core is in reset ``s_axis_tready`` and
+``m_axis_tvalid`` are low, and the AXI4-Lite slave raises no ready at an
+``axil_clk`` edge after ``rst_n`` is asserted. In revision 4 an access
+handed over at the edge that ends a ready cycle already open when
+``rst_n`` is asserted is answered SLVERR (section 12.1). An AXI4-Lite
+reset (``axil_rst_n``) returns the slave to idle; the core keeps running
+and keeps its configuration, variances, STATUS bits and counts. The
+outcomes of accesses caught by either reset are given in the interface
+description.
 
 .. table:: Minimum reset lengths
 
@@ -1287,4 +1290,105 @@ sign-off command, the second by the project's own checks.
    Scan                                           16 chains shift with release 2.0's lengths
    GDS layers                                     differences only on Metal1 to Metal5 and Via1 to Via4
    Abstract                                       pins, outline and keep-out opening equal to release 2.0's
+   =============================================  ==============================================
+
+12 Release 2.2: revision 4 in metal
+===================================
+
+Release 2.2 is revision 4 made on release 2.1's routed database by
+rewiring its spare cells, in the same way as release 2.1 (section 11.2).
+Revision 4 changes how the AXI4-Lite slave meets a core reset and nothing
+else. The register map, the ID (0x504E5303) and the stream ports are
+revision 3's, at 175 MHz against the grade's limits.
+
+12.1 Function
+-------------
+
+In revision 4 a core reset changes no AXI4-Lite output and no register
+that the core samples between ``axil_clk`` edges. The slave's view of the
+core reset still asserts at once (design review, finding R4), but it only
+keeps a new ready from rising. The changes to ``axil_slave`` are listed
+below.
+
+.. table:: Changes of revision 4
+
+   ==================================  ==================================================================================================
+   Signal                              Revision 4
+   ==================================  ==================================================================================================
+   ``write_ready``, ``read_ready``     no asynchronous clear; cleared synchronously by ``axil_clear_n`` as the other request flops
+   ``request_valid``                   no asynchronous clear; a request caught by a core reset ends at ``finish``, answered SLVERR
+   ready flags' next state             also cleared while the asynchronous view ``core_view_n`` is low, so no ready rises once ``rst_n`` is asserted
+   AWREADY and WREADY                  ``write_ready`` gated by the AXI4-Lite reset view ``axil_reset_n``
+   ARREADY                             ``read_ready`` gated by ``axil_reset_n``
+   ``port_ready``, port ARREADY flop   removed, with their reset synchronizer ``u_port_ready_reset``
+   ==================================  ==================================================================================================
+
+The ports show the slave's own ready flags, so under a core reset the
+master and the slave see one register for each handshake and agree on it.
+A ready cycle already open when ``rst_n`` is asserted ends at its next
+edge as any other, and ``finish`` answers the access handed over there
+with SLVERR, because ``core_running`` falls within two edges of the first
+edge that samples the assertion. The slave is not in reset and takes such
+an access only to answer it, and no request of it reaches the core, which
+is how the rule that no port accepts a transfer while the logic behind it
+is in reset holds at this edge. The request stays at ``request_valid``
+until ``finish``, at most three ``axil_clk`` periods plus the flags' setup
+time after the assertion (about 34.5 ns at 175 MHz and 37.7 ns at
+160 MHz), so it has ended before the 50 ns minimum of ``rst_n`` is over
+and the core, still in reset, never takes it.
+
+Where ``rst_n`` falls within the ready flags' setup time before an edge,
+a flag can go metastable. It is a single register, read by the port gate
+and by the slave's own logic alike, and it has the rest of the
+``axil_clk`` period to settle before any of them samples it. Before
+routing, the worst path from either flag keeps +3.000 ns of setup slack at
+slow with the fill (``make rev4-estimate``, run 17), which is the time
+that such a flag has to settle. Under an AXI4-Lite reset the
+ports drop the ready signals at once while the flags follow
+``axil_clear_n``, so a write still offered at the first two edges of that
+reset may be carried out without a handshake at the ports, as the
+interface description states. The RTL change is ``eco/rev4/rtl.patch`` on
+release 2.1's source set, which is revision 3's patched copy.
+
+12.2 Metal-only method
+----------------------
+
+The logic difference is found and mapped as in section 11.2, with
+revision 3's synthesized netlist as the old one and release 2.1's routed
+database as the start. Registers that synthesis maps to another flop type
+keep their place in the layout and are matched by name. The gate list is
+``eco/rev4/gates.txt``: a spare MUX2 as AND2 and a NAND2 with an inverter
+drive the ports' output buffers from the ready flags and the AXI4-Lite
+reset view, and a second NAND2 of the inverted synchronous clear
+(``axil_clear_n``) and ``core_view_n`` takes the place of the clear's
+active-high copy in both flags' next state. The reset pins of the two
+flags and of ``request_valid`` move to the tie cells of two neighbouring
+flops that have no reset, not to a spare group's ties. The two port flops and the reset synchronizer stay in
+place on their scan chains, which they alone now drive. The spares that
+revision 3 uses are kept out of the map.
+
+12.3 Targets
+------------
+
+The release's targets are listed below. The first group is judged by the
+sign-off command, the second by the project's own checks.
+
+.. table:: Targets of release 2.2
+
+   =============================================  ==============================================
+   Target                                         Value
+   =============================================  ==============================================
+   Sign-off, both modes, slow and fast corners    SIGNOFF PASS for ``pns_segmenter-rev4``
+   Cells added, removed, resized and moved        0 each
+   Nets rerouted                                  exactly the nets of the ECO's list
+   Power, sustained workload                      at most 80.0 mW
+   Tree cells and clock gates                     at most 18.5 mW
+   Frozen                                         release 2.1's base layers, ports, pins, pin order, outline and TopMetal1
+   Function                                       routed netlist equal to revision 4's RTL
+   Timing with fill                               as release 2.0 (section 10.4)
+   Class-noise loop, slow, 5% OCV                 positive plain and with fill, no exception
+   Clock arrivals                                 insertion and mean register arrival of both clocks within 5 ps of release 2.1's at slow and fast
+   Scan                                           16 chains shift with release 2.1's lengths
+   GDS layers                                     differences only on Metal1 to Metal5 and Via1 to Via4
+   Abstract                                       pins, outline and keep-out opening equal to release 2.1's
    =============================================  ==============================================
