@@ -76,3 +76,18 @@ pns_segmenter-rev3,setup_slack_ns,0.144492
 pns_segmenter-rev3,synth_cells,70032
 pns_segmenter-rev3,timed_endpoints,52310
 pns_segmenter-rev3,wire_length_um,4.0895e+06
+pns_segmenter-rev4,bench_latency_cycles,21
+pns_segmenter-rev4,bench_pixels_per_kcycle,1000
+pns_segmenter-rev4,cell_area_um2,1.38642e+06
+pns_segmenter-rev4,core_area_um2,2.80772e+06
+pns_segmenter-rev4,die_area_um2,2.88305e+06
+pns_segmenter-rev4,excepted_endpoints,412
+pns_segmenter-rev4,exceptions,6
+pns_segmenter-rev4,hold_slack_ns,0.115821
+pns_segmenter-rev4,multicycles,3
+pns_segmenter-rev4,period_ns,5.714
+pns_segmenter-rev4,power_mw,78.6798
+pns_segmenter-rev4,setup_slack_ns,0.144483
+pns_segmenter-rev4,synth_cells,70407
+pns_segmenter-rev4,timed_endpoints,52304
+pns_segmenter-rev4,wire_length_um,4.09088e+06

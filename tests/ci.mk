@@ -96,11 +96,12 @@ CI_GOALS_benches       = model-test unit-benches xcheck xcheck-fault check-floor
 # The first lane holds the layout chain, which is the longest. The others
 # are balanced on the stream times of a measured run. The fourth holds
 # revision 3, whose layout waits for the grade's, and revision 4's layout,
-# which waits for revision 3's. Revision 4's sources and benches close the
-# second.
-CI_LANE_1 = rev2-sources floorplan release-layout rev2-layout lp-layout lp-equivalence
-CI_LANE_2 = rev2-synthesis grade benches grade-early rev4-sources rev4-synthesis rev4-bench rev4-benches
-CI_LANE_3 = release-bench rev2-bench rev2-checks release-checks loop-check grade-equivalence lp-route-checks
+# which waits for revision 3's. Revision 4's copy and synthesis open the
+# third lane, and its source checks and benches close the first two.
+CI_LANE_1 = rev2-sources floorplan release-layout rev2-layout lp-layout lp-equivalence rev4-benches
+CI_LANE_2 = rev2-synthesis grade benches grade-early rev4-bench
+CI_LANE_3 = rev4-sources rev4-synthesis release-bench rev2-bench rev2-checks release-checks loop-check \
+            grade-equivalence lp-route-checks
 CI_LANE_4 = rev3-sources rev3-synthesis rev3-bench rev3-benches rev3-layout rev3-equivalence rev4-layout \
             rev4-equivalence
 
