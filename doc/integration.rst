@@ -433,7 +433,8 @@ as in releases 2.0 and 2.1 (specification, section 12). The register map
 and the ID (0x504E5303) are revision 3's. ``make rev4-views`` writes its
 hand-off views into ``build/rev4/pnr/views/`` by the rules of section 1
 with the grade's constraints and checks them, the chip-level trial of the
-abstract included. The figures below are from run 17.
+abstract included. The figures below are from run 17 unless another run
+is named.
 
 10.1 Reset behaviour
 --------------------
@@ -484,7 +485,12 @@ replace release 2.1's; the constraints are the grade's, unchanged. The
 ready outputs leave the macro later than in release 2.1: ARREADY's late
 clock-to-output is 2.649 ns at slow against 1.958 ns, and AWREADY's and
 WREADY's 2.730 and 2.838 ns against 1.959 and 2.099 ns, within the
-6.8 ns output budget with at least 2.920 ns of slack. The models' clock
+6.8 ns output budget with at least 2.920 ns of slack. In the shift mode,
+where ``test_mode`` selects the ``axil_rst_n`` port in place of the
+synchronized AXI4-Lite reset, AWREADY, WREADY and ARREADY follow
+``axil_rst_n`` through gates with no register between; the shift
+constraints time that path (+16.859 ns at slow on the kit's cell Liberty,
+run 18), and the functional mode has none. The models' clock
 insertion is 1.473 ns for both clocks at slow (release 2.1: 1.473 and
 1.472 ns) and 0.626 and 0.627 ns at fast, as in release 2.1. The mean
 register arrivals in sign-off's extraction are release 2.1's within 0.5

@@ -36,4 +36,5 @@ stage does not give.
    15   10f1bee, release 2.1    sign-off   +0.144    0.00      +0.115    \-        0      1,386,420   15_release_2_1.rst
    16   81add28, release 2.1    release    +0.144    0.00      +0.115    \-        0      1,386,420   16_release_2_1.rst
    17   ca244fc, release 2.2    sign-off   +0.144    0.00      +0.116    \-        0      1,386,423   17_release_2_2.rst
+   18   7ba0b8c, release 2.2    release    +0.144    0.00      +0.116    \-        0      1,386,423   18_release_2_2.rst
    ===  ======================  =========  ========  ========  ========  ========  =====  ==========  ===============================
