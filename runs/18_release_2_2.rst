@@ -174,3 +174,16 @@ of the synchronized AXI4-Lite reset, the ready outputs follow
 ``axil_rst_n`` through gates alone. The functional mode has no such path,
 since there the ready outputs read the synchronizer's second flop. The
 sign-off run times both modes and passes.
+
+7 CI
+====
+
+``.ci/run`` ran with an empty ``HOME`` on a clean clone of commit
+73daaf3, which adds only this record, the kit timing tables, the pending
+rows, the integration notes' shift-mode sentence and the README to the
+released commit's files, with no other run of the project on the
+machine, and passed with all 29 streams in 1,668 s (28 minutes, 20:32:45
+to 21:00:33), against the limit of 60 minutes and the aim of 30. The last
+streams to end were revision 4's unit benches (531 s, ending 20:59:42)
+and bench (466 s, ending 21:00:33). Its build folder held 19 GB at the
+end; it was not sampled while running.
